@@ -1,8 +1,3 @@
-# The chip's clock block drives clk at the spine center. From there a shared trunk of delay leads
-# to one split point. Two arm drivers at the center take the clock along the horizontal arm on
-# Metal5, each to a pair of tap buffers at the clock pins of the two tiles on its side, and a third
-# branch feeds the spine's own tree. Every branch to a tile has the same cells and the same length
-# of wire, because the tiles are mirror images about both arms.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(TOP_FLOORPLAN_DATA)
@@ -16,7 +11,7 @@ set arm_offset 12.0                            ;# um from the center to each arm
 # TIMING SETUP
 # Arrivals here are nominal at the slow corner, the latest of the loaded corners, so the derates
 # are taken out until post_cts.tcl reads the SDC again. Clock wires are estimated as Metal5, where
-# the H-tree and the upper levels of the spine tree run.
+# the H-tree arms run.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_propagated_clock [all_clocks]
@@ -76,6 +71,8 @@ set split [clock_net clk_split]
 [$trunk_end findITerm X] connect $split
 
 # ARMS AND TAPS
+# The tiles are mirror images about both arms, so the four branches from the split to the taps
+# have the same cells and the same wire.
 foreach side {west east} sign {-1 1} {
   set driver [place_cell sg13g2_buf_16 clk_arm_driver_$side \
                 [expr {$center_x + $sign * $arm_offset}] $center_y]

@@ -2,6 +2,10 @@
 # The spine's tree is balanced in itself but sits shallower than a tile's, so delay cells go in
 # ahead of clk_spine_root until the spine registers' mean arrival meets the tiles' mean leaf
 # arrival. Arrivals are still nominal at slow, as set up in htree.tcl.
+# Placement parasitics read the spine's tree faster than extraction does, relative to the H-tree:
+# in a routed run the taps came 0.12 ns and the spine registers 0.42 ns later once
+# extracted. The branch therefore stops that much early.
+set extraction_lag 0.30                                    ;# ns, spine against the taps
 set block [ord::get_db_block]
 set spine_root [[$block findInst clk_spine_root] findITerm A]
 lassign $::top_center center_x center_y
@@ -17,9 +21,9 @@ proc spine_mean {} {
 estimate_parasitics -placement
 set count 0
 while 1 {
-  set target [expr {[mean [tap_arrivals]] + $::tile_insertion}]
+  set target [expr {[mean [tap_arrivals]] + $::tile_insertion - $extraction_lag}]
   set spine [spine_mean]
-  puts [format "spine branch: pass %d, spine registers at %.3f ns, tile leaves at %.3f ns" \
+  puts [format "spine branch: pass %d, spine registers at %.3f ns, target %.3f ns" \
     $count $spine $target]
   set cell [delay_step [expr {$target - $spine}]]
   if {$cell eq "" || $count >= 12} break

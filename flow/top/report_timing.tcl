@@ -22,11 +22,13 @@ if {[info exists ::env(TOP_SPEF)]} {
 }
 read_sdc $::env(TOP_SDC)
 
+# Path objects last only until the next search, so slacks are read at once.
 proc summary {corner delay} {
   set worst ""
   foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
-      set worst $path
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
   set failing [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
@@ -35,8 +37,7 @@ proc summary {corner delay} {
   foreach path $failing {
     set total [expr {$total + [get_property $path slack]}]
   }
-  return [format "wns %.3f tns %.2f failing endpoints %d" [get_property $worst slack] $total \
-    [llength $failing]]
+  return [format "wns %.3f tns %.2f failing endpoints %d" $worst $total [llength $failing]]
 }
 
 # SLACK AT EACH CORNER
@@ -80,3 +81,7 @@ foreach corner $::env(CORNERS) {
 
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
+
+# MATCHER INPUTS
+# The tile's end announcement feeds the longest spine path at placement.
+report_checks -path_delay max -scenes slow -from [get_pins u_tile*/end_valid*] -fields {fanout} -digits 3
