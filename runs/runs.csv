@@ -15,3 +15,11 @@ tile-grt-2,xbr_tile,312d143,grt,0.002,0.0,0.089,0,,444584,"flow view after repai
 tile-route-2,xbr_tile,312d143,route,0.217,0.0,0.051,0,0,444695,"routed-tile ECO (5 B_DOUT buffers, _09411_ routed again); extracted, nominal RC; clock spread 0.215 ns routed"
 tile-route-3,xbr_tile,90db0fa,signoff,0.166,0.0,0.042,0,0,443701,"rebuilt after the routing-table fix; whole sign-off run: 26 checks pass, gatesim and mutants fail (runs/tile/11_signoff.rst)"
 top-place-2,xbr_top,718bf46,place,-1.568,-242.1,-0.003,0,,159780,"tile abstract with a budget timing model (estimate); 922 nets cross the center line, 49% of the arm tracks (runs/top/placement.rst)"
+top-place-3,xbr_top,84bfec9,place,0.380,0.0,-0.485,,,159070,"routed tile's views at slow and fast; spine chains 8 to 10 stitched; sign-off view, ideal clocks; hold repaired after the tree"
+top-route-1,xbr_top,0f1a798 (earlier working tree),route,,,,0,0,,"clock layers Metal5 to TopMetal1: 46 signal nets on TopMetal1; sign-off slack passed, capacitance 318.7 fF on place7579/X (runs/top/routing.rst)"
+top-cts-3,xbr_top,84bfec9,cts,0.028,0.0,0.018,,,,"trunk of 8 delay cells, taps 3.423 ns, spine mean 4.773 ns at slow (placement parasitics); 152 hold buffers"
+top-grt-3,xbr_top,84bfec9,grt,0.001,0.0,0.103,0,,191338,"clock layers Metal4 to Metal5, CAP_MARGIN 50; 3,652 diodes beside tile pins and the gates they drive"
+top-route-3,xbr_top,84bfec9,route,0.270,0.0,0.075,0,0,191588,"sign-off SPEF; taps 3.540 to 3.541 ns; spine registers 5.091 to 5.363 ns at slow, over the 5.1 ns cap"
+top-cts-4,xbr_top,9c5633a,cts,-0.026,-0.03,0.001,,,,"spine branch stops 0.30 ns short of the tiles' mean leaf; 388 hold buffers"
+top-grt-4,xbr_top,9c5633a,grt,0.022,0.0,0.126,0,,195369,"as top-grt-3"
+top-route-4,xbr_top,9c5633a,route,0.642,0.0,0.117,0,0,195663,"flow SPEF, one extraction for both corners; spine registers 4.644 to 4.878 ns, tiles' mean leaf 4.893 ns at slow"
