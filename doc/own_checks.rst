@@ -48,14 +48,14 @@ Targets
    * - ``own-hold-buffers``
      - hold buffers under 10% of cell area in the tile, in the top and flat
      - ``hold_buffers.tcl``
-     - final database of each level
+     - ``layout/final.odb`` of each level's sign-off run
      - buffers added against hold under other names or cell types
    * - ``own-floorplan-targets``
      - tiles R0, MY, MX and R180 in their quadrants; channels at most 40 um;
        vertical arm at least 500 um; ``clk`` root on TopMetal1 at the spine
        center; tile and top pins on their sides
      - ``floorplan_targets.tcl``
-     - final database of the top
+     - ``layout/final.odb`` of the top's sign-off run
      - routing layers of the H-tree and of top signals, the width of the port
        strips
    * - ``own-ir-split``
@@ -79,12 +79,16 @@ Targets
      - both levels' ``layout/final.v``
      - capture, and timing of the shift path
 
-``make own-checks`` runs all eight and fails if any fails. The input paths are
-make variables in ``mk/own.mk`` (for example ``OWN_TILE_NETLIST`` and
-``OWN_TOP_DB``), and the reports go to ``build/own`` (``OWN_OUT``). The timing
-sessions use two threads each. ``make own-four-state`` takes about a second
-and can run in CI. ``make own-scan-shift-tile`` shifts the two chains of the
-placed tile, which needs no final netlist.
+``make own-checks`` runs all eight and fails if any fails. Every input is read
+from the two folders that sign-off writes, ``build/signoff/xbr_tile``
+(``OWN_TILE_SIGNOFF``) and ``build/signoff/xbr_top`` (``OWN_TOP_SIGNOFF``), so
+on the final data the target needs no variables. Single files can still be
+given (for example ``OWN_TILE_NETLIST`` or ``OWN_TOP_DB``), and the reports go
+to ``build/own`` (``OWN_OUT``). The timing sessions use two threads each, and
+at most three run at once. The scan shift simulation runs beside the other
+checks. ``make own-four-state`` takes about a second and can run in CI.
+``make own-scan-shift-tile`` shifts the two chains of the placed tile, which
+needs no final netlist.
 
 Method
 ------
@@ -93,14 +97,48 @@ Flat timing reads the top's and the tile's final netlists, links ``xbr_top``
 and reads the tile's SPEF once for each of ``u_tile0`` to ``u_tile3``. Each
 corner and mode has an OpenSTA session of its own, with the slow Liberty and
 max RC or the fast Liberty and min RC. A cell without a Liberty view or a loaded
-driver without parasitics stops the session. The setup, hold and link hold
-reports are kept under ``build/own/flat_timing`` as hand-off files.
+driver without parasitics stops the session.
+
+Each session judges setup and hold over every path. Hold is also split into
+sections by where the paths start and end, so that a failing port does not
+hide the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Paths
+     - Modes
+   * - ``register_hold``
+     - register to register, the tile boundary included
+     - both
+   * - ``link_output_hold``, ``link_input_hold``
+     - to the link outputs and from the link inputs, against ``link_clk``
+     - ``func``
+   * - ``port_hold``
+     - from or to every other port (the link ports too in ``shift``)
+     - both
+
+A session writes a full report for each section (20 paths a group) and a
+``summary.txt`` with the verdicts, the WNS, TNS and number of failing
+endpoints of each section, and its three worst paths. A path that repeats in
+the four tile copies is listed once. The target joins the four summaries into
+``build/own/flat_timing/summary.txt``, about 30 lines a session, from which a
+run record can quote. Slow ``func``, slow ``shift`` and fast ``shift`` run side
+by side, and fast ``func`` starts once slow ``func`` has written its mean
+insertion.
 
 * The functional SDC builds the virtual clock ``link_clk`` when
   ``LINK_LATENCY_NS`` is set (Constraints, section Link clock in flat timing).
   The slow session uses 5.1 ns. The fast session scales it by the ratio of our
   mean insertion at fast to that at slow, which it reads from the slow
-  session's ``mean_insertion_ns``, so the slow sessions run first.
+  session's ``mean_insertion_ns``.
+* Every other port budget on ``clk`` counts from the mean arrival of the
+  registers of the design that the SDC is read on. Flat, that mean is taken
+  over all 17,967 sinks and is set by the tiles, while the top's own sign-off
+  sees only the spine's 919 registers. Port paths (clock stop, scan and, in
+  ``shift``, the link ports) therefore differ from the top's sign-off by the
+  difference of the two means.
 * Insertion is the midpoint of the early and late arrival at each clock pin.
   Skew is the latest late arrival less the earliest early arrival, less the
   derate on the trunk from the root pin to the first split. Pairs that share
@@ -109,8 +147,10 @@ reports are kept under ``build/own/flat_timing`` as hand-off files.
   read at the loads of each tile's ``clk`` net, which are the same cells in
   every copy, and the spread is taken load by load.
 * Hold buffers are the instances that hold repair names ``hold1``, ``hold2``
-  and so on, and every ``sg13g2_dlygate*`` cell. Cell area leaves out fill,
-  decap, tap cells and macros. The flat figure counts the tile four times.
+  and so on, and every ``sg13g2_dlygate*`` cell. A delay cell that drives a
+  clock net belongs to the tree (the top's trunk, the tile's branch balancing)
+  and is left out. Cell area leaves out fill, decap, tap cells and macros. The
+  flat figure counts the tile four times.
 * The IR figure of each report is the worst rail of its level, so the sum of
   the two bounds the drop of every rail.
 
@@ -151,15 +191,19 @@ each layout and simulation script on a missing file.
    * - ``flat_small`` without the top's SPEF
      - ``flat_timing.tcl``
      - missing input
-   * - ``hold_buffers``: a tile with two ``hold*`` buffers and a delay cell
+   * - ``hold_buffers``: a tile with two ``hold*`` buffers and a delay cell, a
+       top whose only delay cell drives a clock net
      - ``hold_buffers.tcl``
-     - 22.7% in the tile
+     - 22.7% in the tile, while the top counts no cell
    * - ``floorplan_targets``: ``u_tile3`` in R0, 60 um channels, a 40 um arm
      - ``floorplan_targets.tcl``
      - orientation, channels, arm and the pin sides of ``u_tile3``
    * - ``ir_split``: 1.2% and 1.9%
      - ``ir_split.py``
      - 3.10% together
+   * - ``ir_split``: the report of a top run stopped before its ``ir`` check
+     - ``ir_split.py``
+     - the ``ir`` check did not run
    * - ``four_state``: a clock-stop register without reset
      - ``four_state.py``
      - ``clkstop`` at x after reset
@@ -170,33 +214,121 @@ each layout and simulation script on a missing file.
 Status
 ------
 
-The routed netlists, the SPEF, the final databases and the sign-off reports do
-not exist yet. Flat timing, insertion, tap spread, IR split and the scan shift
-of the top have therefore not run on the design. What has run:
+The final top is not built yet. We ran every check on the latest data of both
+levels. For the tile that is the sign-off run in Tile sign-off after the
+routing table change, whose IR figures are valid. For the top it is the
+sign-off run of the third routed layout (Top routing to GDS, section Results),
+which was stopped before it wrote its report. That top was built on an earlier
+routing of the tile with the same pins, so its flat figures are a trial and not
+a result. Times are wall clock on the shared machine, two threads a session.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Input
+   * - Check
+     - Time
      - Result
-   * - ``own-four-state``
-     - RTL
-     - PASS, 317 samples after reset
-   * - ``own-scan-shift-tile``
-     - placed tile (``3_place.odb``), chains 0 and 1
-     - PASS, 2,368 and 2,398 flops, all 4,766 scan flops
+   * - ``own-flat-timing``
+     - 1 min 55 s, sessions of 50 to 60 s
+     - FAIL in three of four sessions (below)
+   * - ``own-clock-insertion``
+     - 40 s
+     - FAIL, spine registers up to 5.363 ns at slow (below)
+   * - ``own-tap-spread``
+     - 42 s
+     - PASS, 1.0 ps at slow and 0.5 ps at fast
+   * - ``own-hold-buffers``
+     - 2 s
+     - PASS, 2.01% in the tile, 1.30% in the top, 1.94% flat
    * - ``own-floorplan-targets``
-     - placed top (``build/top/placed.odb``)
+     - 1 s
      - PASS, channels 37.80 um, arm 500.16 um, 2,696 tile pins and 1,236
        ports on their sides
-   * - ``own-hold-buffers``
-     - placed tile and top
-     - 0% in every level, since hold repair has not run yet
-   * - flat timing, insertion and taps
-     - placed netlists with parasitics estimated from placement
-     - the scripts ran through at 115,936 instances in about 35 s a session;
-       with no clock tree every figure fails and none is a result
+   * - ``own-ir-split``
+     - under 1 s
+     - FAIL, the top's run wrote no ``report.json``
+   * - ``own-four-state``
+     - 1 s
+     - PASS, 317 samples after reset
+   * - ``own-scan-shift``
+     - 6 min 45 s
+     - PASS. Chains of 2,124 and 2,130 flops in each tile, 504 and 415 in the
+       spine, 51 on ``pclk``, together the 17,986 scan flops of the netlists
    * - ``own-cases``
-     - ``tests/cases``
-     - 13 of 13 bad and missing inputs fail as expected
+     - 3 s
+     - 14 of 14 bad and missing inputs fail as expected
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+     - Failing hold endpoints
+   * - slow ``func``
+     - +0.166
+     - -0.167
+     - -28.226
+     - 331, all link outputs
+   * - fast ``func``
+     - +3.720
+     - -0.112
+     - -35.681
+     - 510 link outputs and 2 scan inputs
+   * - slow ``shift``
+     - +3.216
+     - +0.072
+     - 0
+     - none
+   * - fast ``shift``
+     - +6.508
+     - -0.010
+     - -0.027
+     - 6 scan and link inputs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Tile registers (ns)
+     - Spine registers (ns)
+     - Skew (ns)
+     - Tap spread (ps)
+   * - slow
+     - 4.825 to 5.045, mean 4.906
+     - 5.091 to 5.363, mean 5.195
+     - 0.728
+     - 1.0
+   * - fast
+     - 2.051 to 2.140, mean 2.085
+     - 2.141 to 2.243, mean 2.178
+     - 0.270
+     - 0.5
+
+What the trial shows:
+
+* Every figure that lies inside one level matches that level's sign-off. Setup
+  at slow (+0.166 ns, an SRAM read in the tile), register hold (+0.156 ns at
+  slow and +0.042 ns at fast, SRAM inputs in the tile) and setup in ``shift``
+  (+3.216 and +6.508 ns, the bound from ``pclk`` to ``clk`` in the spine) are
+  the levels' own worst paths.
+* Link outputs miss hold at the link blocks' edge at both corners. At slow a
+  tile's egress register launches at 4.604 ns (early) and reaches the pin
+  0.634 ns later, while ``link_clk`` captures at 5.355 ns (late). Neither
+  level's sign-off times ``link_clk``, so no hold repair has seen these paths.
+  The link clock itself followed the corner as intended (5.100 ns at slow,
+  2.166 ns at fast from mean insertions of 4.921 and 2.090 ns).
+* The port misses at fast (``scan_in[8]`` and ``scan_in[9]`` by 4 and 10 ps,
+  and in ``shift`` also bit 49 of links 0, 2, 4 and 6 by 3 to 4 ps) come from
+  the mean arrival of the flat design, which lies 0.09 ns before the spine's.
+  The top's sign-off gave +0.081 and +0.087 ns on the two scan paths.
+* The spine's late registers are the third run's known miss. The fourth run
+  moved the spine branch earlier and has not been through sign-off.
+
+On the final data all eight run with ``make own-checks`` once both sign-off
+runs have written their folders, in about 6.5 minutes (the scan shift
+simulation). A single check runs with its own target, for example
+``make own-flat-timing``. To run on another sign-off run of the top, give its
+folder, for example ``make own-checks OWN_TOP_SIGNOFF=<folder>
+OWN_OUT=<folder>``.

@@ -1,7 +1,7 @@
 OWN_OUT ?= $(BUILD)/own
 
 # FINAL VIEWS OF EACH LEVEL
-# Netlists and parasitics are the ones that sign-off wrote and timed, one SPEF per corner.
+# Netlists, parasitics and databases are the ones that sign-off wrote and judged, one SPEF per corner.
 OWN_TILE_SIGNOFF ?= $(BUILD)/signoff/xbr_tile
 OWN_TOP_SIGNOFF ?= $(BUILD)/signoff/xbr_top
 OWN_TILE_NETLIST ?= $(OWN_TILE_SIGNOFF)/layout/final.v
@@ -12,8 +12,8 @@ OWN_TOP_SPEF_slow ?= $(OWN_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 OWN_TOP_SPEF_fast ?= $(OWN_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 OWN_TILE_REPORT ?= $(OWN_TILE_SIGNOFF)/report.json
 OWN_TOP_REPORT ?= $(OWN_TOP_SIGNOFF)/report.json
-OWN_TILE_DB ?= $(BUILD)/tile/results/ihp-sg13g2/xbr_tile/base/6_final.odb
-OWN_TOP_DB ?= $(BUILD)/top/final.odb
+OWN_TILE_DB ?= $(OWN_TILE_SIGNOFF)/layout/final.odb
+OWN_TOP_DB ?= $(OWN_TOP_SIGNOFF)/layout/final.odb
 OWN_TILE_PLACED_DB ?= $(BUILD)/tile/results/ihp-sg13g2/xbr_tile/base/3_place.odb
 OWN_TOP_SDC_func ?= flow/sdc/xbr_top_func.sdc
 OWN_TOP_SDC_shift ?= flow/sdc/xbr_top_shift.sdc
@@ -29,13 +29,22 @@ OWN_TIMEOUT ?= 7200
 OWN_STA = timeout $(OWN_TIMEOUT) sta -no_init -no_splash -threads 2 -exit
 OWN_OPENROAD = timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit
 
-# One flat session: $(1) corner, $(2) mode, $(3) script, $(4) output folder.
-own_flat = set -o pipefail; mkdir -p $(4) && \
+# One flat session: $(1) corner, $(2) mode, $(3) script, $(4) output folder. Sessions run side by
+# side, so each writes its own log and the target prints their summaries at the end.
+own_flat = mkdir -p $(4) && \
 	OWN_CORNER=$(1) OWN_MODE=$(2) OWN_SDC=$(OWN_TOP_SDC_$(2)) OWN_LIBERTY="$(OWN_LIBERTY_$(1))" \
 	OWN_TILE_NETLIST=$(OWN_TILE_NETLIST) OWN_TOP_NETLIST=$(OWN_TOP_NETLIST) \
 	OWN_TILE_SPEF=$(OWN_TILE_SPEF_$(1)) OWN_TOP_SPEF=$(OWN_TOP_SPEF_$(1)) \
 	OWN_SLOW_INSERTION=$(OWN_OUT)/flat_timing/slow_func/mean_insertion_ns OWN_OUT=$(4) \
-	$(OWN_STA) signoff/own/$(3).tcl 2>&1 | tee $(4)/session.log
+	$(OWN_STA) signoff/own/$(3).tcl > $(4)/session.log 2>&1
+
+# Collects the summaries of $(2), sessions under $(1), into $(1)/summary.txt. A session that wrote
+# none ended early, and the end of its log stands in its place.
+own_summary = for session in $(2); do \
+	  if [ -s $(1)/$$session/summary.txt ]; then cat $(1)/$$session/summary.txt; \
+	  else echo "FAIL $$session: no summary, end of $(1)/$$session/session.log:"; tail -n 5 $(1)/$$session/session.log; fi; \
+	  echo; \
+	done | tee $(1)/summary.txt
 
 OWN_CHECKS := own-flat-timing own-clock-insertion own-tap-spread own-hold-buffers own-floorplan-targets \
 	own-ir-split own-four-state own-scan-shift
@@ -43,35 +52,50 @@ OWN_CHECKS := own-flat-timing own-clock-insertion own-tap-spread own-hold-buffer
 .PHONY: own-checks $(OWN_CHECKS) own-scan-shift-tile own-cases
 
 # ALL CHECKS
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# Every check runs even when an earlier one fails, and the target fails if any did. The scan shift
+# simulation takes longest and needs one core, so it runs beside the others and prints at the end.
 own-checks:
-	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	@mkdir -p $(OWN_OUT); status=0; \
+	$(MAKE) --no-print-directory own-scan-shift > $(OWN_OUT)/scan_shift.log 2>&1 & scan=$$!; \
+	for check in $(filter-out own-scan-shift,$(OWN_CHECKS)); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	wait $$scan || status=1; \
+	cat $(OWN_OUT)/scan_shift.log; \
 	exit $$status
 
 # TIMING ACROSS BOTH LEVELS
-# The fast functional session scales the link clock by the slow session's mean insertion, so the
-# slow sessions run first.
+# The fast functional session scales the link clock by the slow functional session's mean
+# insertion, so it starts once that session has ended. At most three sessions run at once.
 own-flat-timing:
 	rm -rf $(OWN_OUT)/flat_timing
 	status=0; \
-	($(call own_flat,slow,func,flat_timing,$(OWN_OUT)/flat_timing/slow_func)) || status=1; \
-	($(call own_flat,slow,shift,flat_timing,$(OWN_OUT)/flat_timing/slow_shift)) || status=1; \
+	($(call own_flat,slow,func,flat_timing,$(OWN_OUT)/flat_timing/slow_func)) & slow_func=$$!; \
+	($(call own_flat,slow,shift,flat_timing,$(OWN_OUT)/flat_timing/slow_shift)) & slow_shift=$$!; \
+	($(call own_flat,fast,shift,flat_timing,$(OWN_OUT)/flat_timing/fast_shift)) & fast_shift=$$!; \
+	wait $$slow_func || status=1; \
 	($(call own_flat,fast,func,flat_timing,$(OWN_OUT)/flat_timing/fast_func)) || status=1; \
-	($(call own_flat,fast,shift,flat_timing,$(OWN_OUT)/flat_timing/fast_shift)) || status=1; \
+	wait $$slow_shift || status=1; \
+	wait $$fast_shift || status=1; \
+	$(call own_summary,$(OWN_OUT)/flat_timing,slow_func fast_func slow_shift fast_shift); \
 	exit $$status
 
 own-clock-insertion:
 	rm -rf $(OWN_OUT)/clock_insertion
 	status=0; \
-	($(call own_flat,slow,func,clock_insertion,$(OWN_OUT)/clock_insertion/slow)) || status=1; \
-	($(call own_flat,fast,func,clock_insertion,$(OWN_OUT)/clock_insertion/fast)) || status=1; \
+	($(call own_flat,slow,func,clock_insertion,$(OWN_OUT)/clock_insertion/slow)) & slow=$$!; \
+	($(call own_flat,fast,func,clock_insertion,$(OWN_OUT)/clock_insertion/fast)) & fast=$$!; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	$(call own_summary,$(OWN_OUT)/clock_insertion,slow fast); \
 	exit $$status
 
 own-tap-spread:
 	rm -rf $(OWN_OUT)/tap_spread
 	status=0; \
-	($(call own_flat,slow,func,tap_spread,$(OWN_OUT)/tap_spread/slow)) || status=1; \
-	($(call own_flat,fast,func,tap_spread,$(OWN_OUT)/tap_spread/fast)) || status=1; \
+	($(call own_flat,slow,func,tap_spread,$(OWN_OUT)/tap_spread/slow)) & slow=$$!; \
+	($(call own_flat,fast,func,tap_spread,$(OWN_OUT)/tap_spread/fast)) & fast=$$!; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	$(call own_summary,$(OWN_OUT)/tap_spread,slow fast); \
 	exit $$status
 
 # LAYOUT
@@ -102,4 +126,5 @@ own-scan-shift-tile:
 
 # BAD INPUTS
 own-cases:
+	mkdir -p $(OWN_OUT)
 	python3 -m pytest -q -p no:cacheprovider signoff/own/test_bad_inputs.py --basetemp=$(OWN_OUT)/cases

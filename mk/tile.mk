@@ -9,36 +9,80 @@ TILE_LEFS = $(TILE_PLATFORM)/lef/sg13g2_tech.lef $(TILE_PLATFORM)/lef/sg13g2_std
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-timing tile-image tile-cts tile-grt \
-	tile-route tile-final tile-views tile-clock tile-route-image tile-clean
+	tile-route tile-final tile-views tile-clock tile-route-image tile-clean tile-synth-run \
+	tile-floorplan-run tile-place-run tile-cts-run tile-grt-run tile-route-run tile-final-run tile-views-run
 
 # STAGES
+# A stage runs again only when the content of one of its inputs has changed (scripts/stage.sh). It
+# then starts from the database that the stage before it saved, through the flow's do- targets,
+# which never look at file dates. Every flow hook counts as an input of every stage after synthesis.
+TILE_STAGE := $(TILE_ROOT)/scripts/stage.sh
+TILE_SETTINGS := $(TILE_CONFIG) $(TILE_ROOT)/flow/sdc/xbr_tile_func.sdc
+TILE_HOOKS := $(filter-out %/report_timing.tcl %/report_clock.tcl %/report_area.py %/layout_image.py \
+	%/write_views.tcl %/write_abstract.tcl,$(wildcard $(TILE_ROOT)/flow/tile/*.tcl $(TILE_ROOT)/flow/tile/*.py)) \
+	$(TILE_ROOT)/flow/floorplan
+TILE_RTL := $(wildcard $(TILE_ROOT)/rtl/*.sv)
+
 tile-synth:
-	$(TILE_ORFS) synth
+	$(TILE_STAGE) $(TILE_BUILD)/synth.v $(TILE_RTL) $(TILE_SETTINGS) -- $(MAKE) tile-synth-run
+
+tile-synth-run:
+	mkdir -p $(TILE_BUILD)
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/synth.v
 
 tile-floorplan: tile-synth
-	$(TILE_ORFS) floorplan
+	$(TILE_STAGE) $(TILE_BUILD)/floorplan.odb $(TILE_BUILD)/synth.v $(TILE_SETTINGS) $(TILE_HOOKS) -- \
+		$(MAKE) tile-floorplan-run
+
+tile-floorplan-run:
+	$(TILE_ORFS) clean_floorplan
+	$(TILE_ORFS) do-floorplan
 	cp $(TILE_RESULTS)/2_floorplan.odb $(TILE_BUILD)/floorplan.odb
 
 tile-place: tile-floorplan
-	$(TILE_ORFS) place
+	$(TILE_STAGE) $(TILE_BUILD)/placed.odb $(TILE_BUILD)/floorplan.odb $(TILE_SETTINGS) $(TILE_HOOKS) \
+		$(TILE_ROOT)/flow/tile/write_abstract.tcl -- $(MAKE) tile-place-run
+
+tile-place-run:
+	$(TILE_ORFS) do-place
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/placed.odb
 	cp $(TILE_RESULTS)/3_place.sdc $(TILE_BUILD)/placed.sdc
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/write_abstract.tcl RUN_LOG_NAME_STEM=3_abstract \
 		TILE_DB=$(TILE_BUILD)/placed.odb TILE_LEF=$(TILE_BUILD)/xbr_tile.lef
 
 tile-cts: tile-place
-	$(TILE_ORFS) cts
+	$(TILE_STAGE) $(TILE_BUILD)/cts.odb $(TILE_BUILD)/placed.odb $(TILE_SETTINGS) $(TILE_HOOKS) -- \
+		$(MAKE) tile-cts-run
+
+tile-cts-run:
+	$(TILE_ORFS) do-cts
 	cp $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/cts.odb
 
 tile-grt: tile-cts
-	$(TILE_ORFS) grt
+	$(TILE_STAGE) $(TILE_BUILD)/grt.odb $(TILE_BUILD)/cts.odb $(TILE_SETTINGS) $(TILE_HOOKS) -- \
+		$(MAKE) tile-grt-run
+
+tile-grt-run:
+	$(TILE_ORFS) do-grt
+	cp $(TILE_RESULTS)/5_1_grt.odb $(TILE_BUILD)/grt.odb
 
 tile-route: tile-grt
-	$(TILE_ORFS) route
+	$(TILE_STAGE) $(TILE_BUILD)/routed.odb $(TILE_BUILD)/grt.odb $(TILE_SETTINGS) $(TILE_HOOKS) -- \
+		$(MAKE) tile-route-run
+
+tile-route-run:
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_BUILD)/routed.odb
 
 tile-final: tile-route
-	$(TILE_ORFS) finish
+	$(TILE_STAGE) $(TILE_BUILD)/final.gds $(TILE_BUILD)/routed.odb $(TILE_SETTINGS) $(TILE_HOOKS) -- \
+		$(MAKE) tile-final-run
+
+tile-final-run:
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/final.odb
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
 
@@ -46,13 +90,19 @@ tile-final: tile-route
 # Abstract, timing models at each corner (one session each), netlist, parasitics and constraints,
 # all in the results folder where the sign-off configurations read them.
 tile-views: tile-final
+	$(TILE_STAGE) $(TILE_RESULTS)/xbr_tile_slow.lib $(TILE_BUILD)/final.gds \
+		$(TILE_ROOT)/flow/tile/write_views.tcl $(TILE_SETTINGS) -- $(MAKE) tile-views-run
+	ls -l $(TILE_RESULTS)/xbr_tile.lef $(TILE_RESULTS)/xbr_tile_fast.lib $(TILE_RESULTS)/xbr_tile_typ.lib \
+		$(TILE_RESULTS)/xbr_tile_slow.lib $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+		$(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.gds
+
+# The slow view is written last, so its presence marks a whole set.
+tile-views-run:
+	rm -f $(TILE_RESULTS)/xbr_tile_slow.lib
 	for corner in fast typ slow; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			TILE_CORNER=$$corner || exit 1; \
 	done
-	ls -l $(TILE_RESULTS)/xbr_tile.lef $(TILE_RESULTS)/xbr_tile_fast.lib $(TILE_RESULTS)/xbr_tile_typ.lib \
-		$(TILE_RESULTS)/xbr_tile_slow.lib $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
-		$(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.gds
 
 # CHECKS AND REPORTS
 tile-check:

@@ -5,70 +5,95 @@ TOP_BUILD := $(BUILD)/top
 TOP_WORK := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/xbr_top/base
 TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
-	TILE_VIEWS=$(TILE_VIEWS) TILE_LEF=$(TILE_LEF) TOP_BUILD_DIR=$(abspath $(TOP_BUILD)) NUM_CORES=3
+	TILE_VIEWS=$(TILE_VIEWS) TILE_LEF=$(TILE_LEF) TOP_BUILD_DIR=$(abspath $(TOP_BUILD)) NUM_CORES=4
 
 .PHONY: top-synth top-floorplan top-place top-congestion top-cts top-grt top-route top-final top-all \
-	top-timing top-clock top-image
+	top-timing top-clock top-image top-synth-run top-floorplan-run top-place-run top-cts-run \
+	top-grt-run top-route-run top-final-run
 
-# SYNTHESIS
+# STAGES
+# A stage runs again only when the content of one of its inputs has changed (scripts/stage.sh). It
+# then starts from the database that the stage before it saved, through the flow's do- targets,
+# which never look at file dates.
+TOP_STAGE := scripts/stage.sh
+TOP_SETTINGS := flow/top/config.mk flow/sdc/xbr_top_func.sdc
+TILE_TIMING := $(wildcard $(TILE_VIEWS)/xbr_tile_*.lib)
+TILE_GDS := $(wildcard $(TILE_VIEWS)/6_final.gds)
+
 top-synth:
-	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_STAGE) $(TOP_BUILD)/synth.v $(wildcard rtl/*.sv) $(TILE_LEF) $(TOP_SETTINGS) -- $(MAKE) top-synth-run
+
+top-synth-run:
+	mkdir -p $(TOP_BUILD)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
 
 # FLOORPLAN
-$(TOP_BUILD)/floorplan.mk: flow/floorplan/top_floorplan.py $(TILE_LEF)
-	mkdir -p $(TOP_BUILD)
-	python3 flow/floorplan/top_floorplan.py --tile-lef $(TILE_LEF) --out $(TOP_BUILD)
+top-floorplan: top-synth
+	$(TOP_STAGE) $(TOP_BUILD)/floorplan.mk flow/floorplan/top_floorplan.py $(TILE_LEF) -- \
+		python3 flow/floorplan/top_floorplan.py --tile-lef $(TILE_LEF) --out $(TOP_BUILD)
+	$(TOP_STAGE) $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan.mk $(TILE_LEF) \
+		$(TILE_TIMING) $(TOP_SETTINGS) flow/top/tracks.tcl flow/top/fastroute.tcl flow/top/pins.tcl \
+		flow/top/pdn.tcl flow/top/post_floorplan.tcl flow/top/tiles.tcl flow/tile/scan_swap.tcl -- \
+		$(MAKE) top-floorplan-run
 
-# New tile views (or a new floorplan.mk) start every stage again from the floorplan.
-TILE_TIMING := $(wildcard $(TILE_VIEWS)/xbr_tile_*.lib)
-
-top-floorplan: top-synth $(TOP_BUILD)/floorplan.mk
-	for view in $(TOP_BUILD)/floorplan.mk $(TILE_LEF) $(TILE_TIMING); do \
-		if [ $$view -nt $(TOP_RESULTS)/2_floorplan.odb ]; then $(TOP_ORFS) clean_floorplan; break; fi; \
-	done
-	$(TOP_ORFS) floorplan
+top-floorplan-run:
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
 
 # PLACEMENT
 top-place: top-floorplan
-	$(TOP_ORFS) place
+	$(TOP_STAGE) $(TOP_BUILD)/placed.odb $(TOP_BUILD)/floorplan.odb $(TOP_SETTINGS) flow/top/scan_stitch.tcl -- \
+		$(MAKE) top-place-run
+
+top-place-run:
+	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc
 
 # CENTER LINE
 top-congestion: top-place
 	cd $(TOP_BUILD) && TOP_PLACED_DB=placed.odb TOP_FLOORPLAN_DATA=floorplan.tcl \
-	  openroad -threads 3 -exit $(CURDIR)/flow/top/center_line.tcl | tee center_line.log
+	  openroad -threads 4 -exit $(CURDIR)/flow/top/center_line.tcl | tee center_line.log
 
-# LATER STAGES
-# Each restarts its own stage from the results of the one before. The flow's file targets would
-# rebuild from synthesis after any edit of flow/top/config.mk, which every stage reads.
-top-cts:
+# CLOCK TREE
+top-cts: top-place
+	$(TOP_STAGE) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/placed.odb $(TILE_TIMING) $(TOP_SETTINGS) \
+		flow/top/htree.tcl flow/top/tile_insertion.tcl flow/top/post_cts.tcl -- $(MAKE) top-cts-run
+
+top-cts-run:
 	$(TOP_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
 
-top-grt:
+# ROUTING
+top-grt: top-cts
+	$(TOP_STAGE) $(TOP_BUILD)/grt.odb $(TOP_BUILD)/cts.odb $(TOP_SETTINGS) flow/top/fastroute.tcl \
+		flow/top/pre_global_route.tcl flow/top/post_global_route.tcl -- $(MAKE) top-grt-run
+
+top-grt-run:
 	$(TOP_ORFS) do-grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/grt.odb
 
-top-route:
+top-route: top-grt
+	$(TOP_STAGE) $(TOP_BUILD)/routed.odb $(TOP_BUILD)/grt.odb $(TOP_SETTINGS) -- $(MAKE) top-route-run
+
+top-route-run:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
 
-top-final:
+top-final: top-route
+	$(TOP_STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed.odb $(TILE_GDS) $(TOP_SETTINGS) -- \
+		$(MAKE) top-final-run
+
+top-final-run:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
-# The whole top from a clean build folder, in stage order.
-top-all:
-	$(MAKE) top-place
-	$(MAKE) top-cts
-	$(MAKE) top-grt
-	$(MAKE) top-route
-	$(MAKE) top-final
+top-all: top-final
 
 # REPORTS
 # Slack at both corners and the clock arrivals, on any stage's database (TOP_DB).

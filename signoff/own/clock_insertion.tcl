@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set table [open $out/sinks.tsv w]
 puts $table "pin\tearly_ns\tlate_ns\tinsertion_ns"
 set sinks 0
+set parts {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set clocks {}
@@ -26,6 +27,8 @@ foreach pin [all_registers -clock_pins] {
   set late [get_property $pin arrival_max_rise]
   set insertion [expr {($early + $late) / 2}]
   puts $table [format "%s\t%.4f\t%.4f\t%.4f" [get_full_name $pin] $early $late $insertion]
+  set part [expr {[regexp {^u_tile\d+/} [get_full_name $pin]] ? "tiles" : "spine"}]
+  dict lappend parts $part $insertion
   if {!$sinks || $insertion > $latest_insertion} {
     set latest_insertion $insertion
     set latest_pin [get_full_name $pin]
@@ -76,9 +79,17 @@ while 1 {
 set skew [expr {$late_max - $early_min - $common}]
 
 # VERDICT
-set lines {}
+set lines [list "$corner: $instances instances, [expr {[clock seconds] - $started}] s"]
 lappend lines [format "sinks %d, trunk of %d cells before the first split, common derate %.3f ns" \
   $sinks [llength $trunk] $common]
+foreach part {tiles spine} {
+  if {[dict exists $parts $part]} {
+    set values [dict get $parts $part]
+    lappend lines [format "%s: %d sinks, %.3f to %.3f ns, mean %.3f ns" $part [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
 lappend lines [format "%s insertion max %s: %.3f ns at %s, limit %.1f" \
   [expr {$latest_insertion <= $insertion_max ? "PASS" : "FAIL"}] $corner $latest_insertion \
   $latest_pin $insertion_max]

@@ -12,6 +12,7 @@ proc setting {name} {
   return $::env($name)
 }
 
+set started [clock seconds]
 set corner [setting OWN_CORNER]
 set out [setting OWN_OUT]
 file mkdir $out
@@ -63,6 +64,10 @@ foreach line [split $annotation "\n"] {
   if {[string first / $name] >= 0} {
     set driver [get_pins -quiet $name]
     set net [get_nets -quiet -of_objects $driver]
+    # An output pin without a net (the tree's dummy loads) comes back as NULL.
+    if {$net eq "NULL"} {
+      set net {}
+    }
   } else {
     set driver [get_ports -quiet $name]
     set net [get_nets -quiet $name]
@@ -89,4 +94,5 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
-puts "flat design: corner $corner, [llength [get_cells -hierarchical *]] instances, SDC [setting OWN_SDC]"
+set instances [llength [get_cells -hierarchical *]]
+puts "flat design: corner $corner, $instances instances, SDC [setting OWN_SDC]"

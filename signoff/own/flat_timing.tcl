@@ -36,47 +36,133 @@ if {$mode eq "func"} {
   puts [format "link_clk latency %.3f ns, our mean insertion %.3f ns" $latency $mean]
 }
 
-# REPORTS
-# Each section is written as a hand-off report and judged by its worst path. A section without a
-# path has not been checked, so it fails like a missing input.
+# SECTIONS
+# Setup and hold cover every path. The hold paths are also split by where they start and end, so
+# that a failing port does not hide the hold between registers, the tile boundary included. Port
+# hold covers every port that the link sections leave out. A section may join several path sets.
 set link_inputs [get_ports -quiet -filter "direction == input" link*]
 set link_outputs [get_ports -quiet -filter "direction == output" link*]
 if {$mode eq "func" && (![llength $link_inputs] || ![llength $link_outputs])} {
   error "missing input: the top netlist has no link ports"
 }
-set sections [list setup {-path_delay max} hold {-path_delay min}]
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$mode ne "func" || $port ni $link_inputs} {
+    lappend other_inputs $port
+  }
+}
+set other_outputs {}
+foreach port [all_outputs] {
+  if {$mode ne "func" || $port ni $link_outputs} {
+    lappend other_outputs $port
+  }
+}
+set registers [all_registers]
+set sections [list \
+  setup {{-path_delay max}} \
+  hold {{-path_delay min}} \
+  register_hold [list [list -path_delay min -from $registers -to $registers]]]
 if {$mode eq "func"} {
-  lappend sections link_output_hold [list -path_delay min -to $link_outputs]
-  lappend sections link_input_hold [list -path_delay min -from $link_inputs]
+  lappend sections link_output_hold [list [list -path_delay min -to $link_outputs]]
+  lappend sections link_input_hold [list [list -path_delay min -from $link_inputs]]
+}
+set port_sets {}
+if {[llength $other_inputs]} {
+  lappend port_sets [list -path_delay min -from $other_inputs]
+}
+if {[llength $other_outputs]} {
+  lappend port_sets [list -path_delay min -to $other_outputs]
+}
+if {[llength $port_sets]} {
+  lappend sections port_hold $port_sets
 }
 
-set summary [open $out/summary.txt w]
+proc end_name {object clock} {
+  set name [get_full_name $object]
+  if {$clock ne "" && $clock ne "NULL"} {
+    append name " ([get_name $clock])"
+  }
+  return $name
+}
+
+# REPORTS
+# Each section is written as a full report and judged by its worst path. A section without a path
+# has not been checked, so it fails like a missing input. Failing endpoints and TNS count each
+# endpoint once, at its worst slack. The worst paths list each path once for the four tile copies.
+set verdicts {}
+set figures {}
+set worst_paths {}
 set failed 0
-foreach {section options} $sections {
-  report_checks {*}$options -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 3 > $out/$section.rpt
-  set worst ""
-  foreach path [find_timing_paths {*}$options -group_path_count 1 -sort_by_slack] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+foreach {section path_sets} $sections {
+  set text ""
+  set candidates {}
+  set failing {}
+  foreach options $path_sets {
+    sta::redirect_string_begin
+    report_checks {*}$options -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    append text [sta::redirect_string_end]
+    # A path found here is freed by the next search, so it is read at once.
+    foreach path [find_timing_paths {*}$options -sort_by_slack -group_path_count 12 -endpoint_path_count 1 \
+                    -unique_paths_to_endpoint] {
+      set slack [get_property $path slack]
+      if {![string is double -strict $slack]} continue
+      set start [end_name [get_property $path startpoint] [get_property $path startpoint_clock]]
+      set end [end_name [get_property $path endpoint] [get_property $path endpoint_clock]]
+      lappend candidates [list $slack $start $end]
+    }
+    foreach path [find_timing_paths {*}$options -group_path_count 1000000 -endpoint_path_count 1 \
+                    -unique_paths_to_endpoint -slack_max 0.0] {
+      set slack [get_property $path slack]
+      set end [get_full_name [get_property $path endpoint]]
+      if {$slack < 0 && (![dict exists $failing $end] || $slack < [dict get $failing $end])} {
+        dict set failing $end $slack
+      }
     }
   }
-  set file [open $out/$section.rpt]
-  set text [read $file]
+  set file [open $out/$section.rpt w]
+  puts -nonewline $file $text
   close $file
-  if {$worst eq "" || $worst eq "INF" || ![regexp -line {^\s*-?[0-9.]+\s+slack \((MET|VIOLATED)\)} $text]} {
+  set tns [tcl::mathop::+ 0.0 {*}[dict values $failing]]
+
+  set worst ""
+  set listed {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate slack start end
+    set copy [regsub {^u_tile\d+/} $end {u_tile*/}]
+    if {$worst eq ""} {
+      set worst $slack
+    }
+    if {$copy in $listed || [llength $listed] == 3} continue
+    lappend listed $copy
+    lappend worst_paths [format "%-17s %8.3f  %s -> %s" $section $slack $start $end]
+  }
+
+  if {$worst eq "" || ![regexp -line {^\s*-?[0-9.]+\s+slack \((MET|VIOLATED)\)} $text]} {
     set line "FAIL $section $mode $corner: no path"
-  } elseif {$worst < 0} {
-    set line [format "FAIL %s %s %s: worst slack %.3f ns" $section $mode $corner $worst]
+    lappend figures [format "%-17s %8s %9s %6s" $section - - -]
   } else {
-    set line [format "PASS %s %s %s: worst slack %.3f ns" $section $mode $corner $worst]
+    set line [format "%s %s %s %s: worst slack %.3f ns" [expr {$worst < 0 ? "FAIL" : "PASS"}] $section $mode \
+      $corner $worst]
+    lappend figures [format "%-17s %8.3f %9.3f %6d" $section $worst $tns [dict size $failing]]
   }
   if {[string match FAIL* $line]} {
     incr failed
   }
+  lappend verdicts $line
   puts $line
-  puts $summary $line
 }
+
+# SUMMARY
+set heading "$corner $mode: $instances instances, [expr {[clock seconds] - $started}] s"
+if {$mode eq "func"} {
+  append heading [format ", link_clk latency %.3f ns against our mean insertion %.3f ns" $latency $mean]
+}
+set summary [open $out/summary.txt w]
+puts $summary $heading
+puts $summary [join $verdicts "\n"]
+puts $summary [format "%-17s %8s %9s  %s" section "WNS (ns)" "TNS (ns)" "failing endpoints"]
+puts $summary [join $figures "\n"]
+puts $summary [format "%-17s %8s  %s" "worst paths" "slack" "startpoint -> endpoint"]
+puts $summary [join $worst_paths "\n"]
 close $summary
 exit [expr {$failed ? 1 : 0}]

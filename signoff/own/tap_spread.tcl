@@ -56,6 +56,7 @@ set line [format "%s tap spread %s: %.1f ps over %d tiles, %d loads each, limit 
   [expr {$spread <= $spread_max ? "PASS" : "FAIL"}] $corner [expr {1000 * $spread}] \
   [dict size $arrivals] [llength $names] [expr {1000 * $spread_max}]]
 set summary [open $out/summary.txt w]
+puts $summary "$corner: $instances instances, [expr {[clock seconds] - $started}] s"
 puts $summary $line
 close $summary
 puts $line

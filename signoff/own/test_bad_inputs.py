@@ -71,6 +71,7 @@ def test_tap_spread_fails_on_late_tile(tmp_path):
 
 
 # LAYOUT
+# The top's only delay cell drives a clock net, so it is part of the tree and no hold buffer.
 def test_hold_buffers_fail_in_tile(tmp_path):
     lef = CASES / "floorplan_targets/xbr_tile.lef"
     tile = odb_from_def(tmp_path, "hold_buffers/xbr_tile.def")
@@ -78,7 +79,8 @@ def test_hold_buffers_fail_in_tile(tmp_path):
     status, text = run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(OWN / "hold_buffers.tcl")],
                        {"OWN_TILE_DB": str(tile), "OWN_TOP_DB": str(top)})
     assert status == 1, text
-    assert "FAIL hold buffers xbr_tile" in text
+    assert "FAIL hold buffers xbr_tile: 3 cells" in text
+    assert "PASS hold buffers xbr_top: 0 cells" in text
 
 
 def test_floorplan_targets_fail(tmp_path):
@@ -97,6 +99,14 @@ def test_ir_split_fails_on_sum():
                         "--top", str(CASES / "ir_split/xbr_top_report.json")])
     assert status == 1, text
     assert "FAIL ir drop tile and top: 3.10%" in text
+
+
+def test_ir_split_fails_on_stopped_run():
+    status, text = run(["python3", str(OWN / "ir_split.py"),
+                        "--tile", str(CASES / "ir_split/xbr_tile_report.json"),
+                        "--top", str(CASES / "ir_split/xbr_top_report_stopped.json")])
+    assert status == 1, text
+    assert "the ir check did not run" in text
 
 
 # SIMULATION
