@@ -59,8 +59,8 @@
       "+test=mixed +seed=2",
       "+test=mixed +seed=3",
       "+test=apb +seed=1",
-      "+test=clkstop +seed=1",
-      "+test=overrun +seed=1",
+      "+test=clkstop,regions +seed=1",
+      "+test=overrun,fill +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_core +seed=2",
       "+test=reset_apb +seed=1",

@@ -6,8 +6,10 @@ rules of the interface note (Interface of xbr_top). It holds one instance of the
 core, named ``dut``, eight link models, an APB3 master and a scoreboard. The
 hardened tile is tested where it stands, as ``dut.u_tile0`` to
 ``dut.u_tile3``. Each run is chosen by ``+test`` and ``+seed``, and the sign-off
-command adds ``+period_ns``. Stimulus comes from a small random generator in the
-bench, seeded by ``+seed``, so the runs need no input files.
+command adds ``+period_ns``. A run can chain tests (``+test=clkstop,regions``),
+and each test after the first starts from a core reset with the bench's
+defaults. Stimulus comes from a small random generator in the bench, seeded by
+``+seed``, so the runs need no input files.
 
 A run ends with ``BENCH PASS`` only when every check passed. Otherwise it ends
 with ``BENCH FAIL`` and the first error, after at most three lines of each kind
@@ -82,6 +84,9 @@ interface note allows (Concurrent events). At each output it checks:
 * that the rewritten channel had a transmit credit (Link transmit), with a
   credit counted in the cycle the core samples it, so a credit and a header in
   the same cycle pass;
+* where a test knows how many payload flits of a message its region had room
+  for, that the length field gives exactly that number, and that a message
+  whose header found its region full never leaves;
 * after a drain, that every owed message left.
 
 ``RX_OVERRUN``, ``RX_UNROUTED`` and ``TX_BAD_CREDIT`` of every port are read
@@ -112,8 +117,8 @@ its 16 entries before it holds back reads, well past 4.
 Runs
 ----
 
-The runs are listed in the design's JSON, twelve in all. They take about 6 s
-of CPU time together on RTL.
+The runs are listed in the design's JSON, twelve in all, and two of them chain
+a second test. They take about 7 s of CPU time together on RTL.
 
 .. list-table::
    :header-rows: 1
@@ -214,15 +219,61 @@ of CPU time together on RTL.
        of both runs above.
      - Resets
      - DR-5, DR-6
+   * - ``test=fill``, chained after ``test=overrun``
+     - Every port sends header-only messages on each credit into one region
+       whose output holds no transmit credit for the channel, until the
+       credits stop. Each output then sends one message at a time until its
+       source returns a credit, and the credits that the link then holds give
+       the region's free slots exactly. Without credit, the link sends a
+       message three flits longer than that room, which must leave with
+       exactly the payload that fitted and its length field rewritten, and
+       then a 4-flit message, which must be dropped whole. ``RX_OVERRUN`` must
+       read 7 on every port and every message sent on credit must leave. Each
+       port fills all eight regions in turn, with a core reset after each
+       pass. In the last pass every counter holds a count, and each is
+       cleared alone while the other five of its tile, and after each tile
+       all 24, must keep their values.
+     - Link receive (Overrun), Registers
+     - DR-4, CR-1, CR-5
+   * - ``test=regions``, chained after ``test=clkstop``
+     - With ``EG_THRESHOLD`` at 4, each device in turn sends 48 flits to each
+       other output while that output holds no transmit credit, four pairs at
+       a time with no source among the outputs. After 40 quiet cycles
+       ``clkstop`` must be high for every source and low for every stalled
+       output, whose own egress is above threshold. After the drain every
+       ``clkstop`` must be low. All 56 pairs are covered.
+     - Clock stop
+     - DR-3
 
 Results
 -------
 
-We ran every run through the sign-off command's bench and mutant checks on the
-RTL at ``ROUTE_DEPTH`` 32. All twelve passed, in 5.1 s of CPU time together,
-and the benches caught 26 of 30 mutants over all modules (2 more proved
-equivalent) and 19 of 20 in control logic. Gate-level runs and coverage were
-not run.
+We ran every run through the sign-off command's bench, mutant and coverage
+checks on the RTL at ``ROUTE_DEPTH`` 32, at the top and at the tile. All twelve
+passed, in 6.9 s of CPU time together in the top's build (7.1 s in the
+tile's). Gate-level runs were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top
+     - Tile (``dut.u_tile0``)
+   * - mutants over all modules
+     - 26 of 30 caught, 2 more proved equivalent
+     - 28 of 30 caught
+   * - mutants in control logic
+     - 19 of 20 caught, 1 more proved equivalent
+     - 19 of 20 caught, 2 more proved equivalent
+   * - line coverage
+     - 100% (673 of 673)
+     - 100% (385 of 385)
+   * - branch coverage
+     - 99.3% (271 of 273)
+     - 99.3% (151 of 152)
+
+The branches not reached are the ``test_mode`` arm of the reset synchronizer
+and, at the top, one ``else`` arm of the APB bridge (line 81).
 
 .. list-table::
    :header-rows: 1
@@ -233,48 +284,69 @@ not run.
      - Figures
    * - ``test=workload,seed=1``
      - 9,940
-     - 0.34 s
+     - 0.25 s
      - ``min_port_throughput_pct`` 89.0
    * - ``test=latency``
      - 1,364
-     - 0.04 s
+     - 0.05 s
      - ``first_flit_latency_cycles`` 11, ``clkstop_latency_cycles`` 3
    * - ``test=mixed``, seeds 1 to 3
      - 16,798 to 17,087
-     - 0.55 to 0.82 s
+     - 0.41 to 0.69 s
      -
    * - ``test=apb,seed=1``
      - 14,755
-     - 0.49 s
+     - 0.44 s
      -
-   * - ``test=clkstop,seed=1``
-     - 5,007
-     - 0.13 s
+   * - ``test=clkstop,regions,seed=1``
+     - 9,061
+     - 0.28 s
      -
-   * - ``test=overrun,seed=1``
-     - 3,524
-     - 0.12 s
+   * - ``test=overrun,fill,seed=1``
+     - 21,068
+     - 0.73 s
      -
    * - ``test=reset_core``, seeds 1 and 2
      - 36,121 and 36,920
-     - 0.72 and 0.78 s
+     - 1.58 and 1.17 s
      -
    * - ``test=reset_apb,seed=1``
      - 5,543
-     - 0.19 s
+     - 0.26 s
      -
    * - ``test=reset_both,seed=1``
      - 12,422
-     - 0.22 s
+     - 0.38 s
      -
 
-Three of the surviving mutants are not expected to show at the ports: the
-matcher's grant pointer left out of reset (the order of two inputs at one
-output is free), an SRAM write clock inverted (a slot is read at least two
-cycles after its write) and the APB reset synchronizer bypassed. The other
-two, a change to the matcher's first-iteration flag and an ingress read flag
-left out of reset, were not caught, and we have not shown whether any run
-could catch them.
+The tile's earlier draw left the following mutants alive. ``fill`` and
+``regions`` were written for them, and each was seen to fail on its mutant and
+to pass on the design:
+
+* a clearing write to ``RX_OVERRUN[1]`` or ``RX_UNROUTED[1]`` that clears
+  ``TX_BAD_CREDIT[1]`` instead (``fill``);
+* a credit reserve that counts a decode-stage flit that is not there, so one
+  slot of a region is never used (``fill``);
+* the flits after the first dropped one of a message left out of
+  ``RX_OVERRUN`` (``fill``);
+* a length rewrite that also writes the upper half of the stored header
+  (``fill``);
+* port 0's busy flag for output 1 stuck low, so that ``clkstop[0]`` ignores a
+  full egress 1 (``regions``).
+
+Three mutants of the tile's draw cannot show at the ports in functional
+operation. Bit 6 of the table index is never set, because the spine refuses
+entries at or above ``ROUTE_DEPTH``. The input register's valid and the end
+announcement left out of reset are cleared at the first clock edge of any core
+reset, because the logic in front of them is held in reset for at least two
+edges of the tile's reset pipeline. Only a reset pulse shorter than one cycle,
+which ``test_mode`` alone allows, would show them. At the top, three surviving
+mutants are not expected to show at the ports: the matcher's grant pointer left
+out of reset (the order of two inputs at one output is free), an SRAM write
+clock inverted (a slot is read at least two cycles after its write) and the APB
+reset synchronizer bypassed. The other two, a change to the matcher's
+first-iteration flag and an ingress read flag left out of reset, were not
+caught, and we have not shown whether any run could catch them.
 
 Choices where the rules leave room
 ----------------------------------
@@ -291,7 +363,11 @@ Choices where the rules leave room
   be refused with PSLVERR, since the APB domain may still see the core in
   reset. If it completes normally, it must take effect.
 * After a link has sent without credit, its credit count is not defined, so
-  the overrun run resets the core before the next stream.
+  the overrun and fill tests reset the core before the next stream or pass.
+* With the port's input register and decode stage empty, the credit rule of
+  Link receive returns credits until those outstanding equal the free slots of
+  the fullest region, or 8. The fill test therefore reads a region's free
+  slots from the credits that an idle link holds once they stop coming.
 * The throughput figure is taken on the receive side, where a full VOQ region
   holds back the whole port. The transmit side is printed beside it, but it
   varies by several percent with the random choice of outputs alone. The

@@ -90,6 +90,7 @@ module xbr_tb;
 
   // BENCH STATE
   string      test_name;
+  string      tests [$];
   bit         trace;
   int         seed;
   scoreboard  board;
@@ -1339,6 +1340,256 @@ module xbr_tb;
     end
   endtask
 
+  // REGION FILL
+  // Each port fills one region through its credits while its output has no transmit credit for the channel. The
+  // credits the link then holds after a few messages leave give the free slots exactly, so the overrun is exact.
+  // Every port takes every region in turn, one pass per offset between source and output.
+  task automatic run_fill();
+    int start = rng.below(PORTS);
+    for (int pass = 0; pass < PORTS; pass++) begin
+      fill_pass((start + pass) % PORTS, pass == PORTS - 1);
+
+      // The link's credit count is not defined after it overran, so every pass ends with a reset.
+      assert_core_reset();
+      #(core_reset_ns());
+      release_core_reset();
+      for (int k = 0; k < PORTS; k++)
+        tx[k].defaults();
+      wait_ready();
+      wait_cycles(20);
+    end
+  endtask
+
+  task automatic fill_pass(input int shift, input bit last);
+    int        in_chan = rng.below(DEPTH);
+    int        out_chan = rng.below(DEPTH);
+    int        dest [PORTS];
+    longint    last_credit [PORTS];
+    bit        open [PORTS];
+    int        held [PORTS];
+    int        granted [PORTS];
+    int        waited = 0;
+    bit        busy;
+    message    cut;
+    message    lost;
+
+    // unrouted messages and bad credits first, so that every counter has a count to clear
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 1 + p % 2; i++)
+        rx[p].queue.push_back(new_message(p, rng.below(PORTS), rng.below(4), rng.range(DEPTH, 127)));
+      for (int i = 0; i < 1 + p % 3; i++)
+        tx[p].schedule(rng.range(DEPTH, 127), cycle);
+    end
+    wait_drain();
+
+    for (int t = 0; t < TILES; t++)
+      write_route(t, in_chan, 1, out_chan, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      dest[p] = (p + shift) % PORTS;
+      last_credit[p] = cycle;
+      granted[p] = 0;
+    end
+
+    // header-only messages on every credit until the credits stop
+    do begin
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        while (rx[p].queue.size() < 4)
+          rx[p].queue.push_back(new_message(p, dest[p], 0, in_chan));
+        if (rx_credit[p])
+          last_credit[p] = cycle;
+        if (cycle < last_credit[p] + 64)
+          busy = 1;
+      end
+      next_cycle();
+      waited++;
+    end while (busy && waited < 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (cycle < last_credit[p] + 64)
+        error($sformatf("port %0d: receive credits kept coming with output %0d stalled", p, dest[p]));
+      rx[p].withdraw();
+    end
+    wait_cycles(4);
+
+    // one message at a time leaves each output until its source gets a credit back
+    for (int p = 0; p < PORTS; p++)
+      open[p] = rx[p].credits == 0;
+    for (int step = 0; step < 24 && open.or(); step++) begin
+      for (int p = 0; p < PORTS; p++)
+        if (open[p]) begin
+          tx[dest[p]].schedule(out_chan, cycle);
+          granted[p]++;
+        end
+      wait_cycles(16);
+      for (int p = 0; p < PORTS; p++)
+        if (rx[p].credits > 0)
+          open[p] = 0;
+    end
+
+    // A link that holds all 8 credits may face more free slots, so it spends one at a time until it holds fewer.
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (rx[p].credits >= 8 && rx[p].idle())
+          rx[p].queue.push_back(new_message(p, dest[p], 0, in_chan));
+        if (rx_credit[p])
+          last_credit[p] = cycle;
+        if (cycle < last_credit[p] + 40 || !rx[p].idle())
+          busy = 1;
+      end
+      next_cycle();
+      waited++;
+    end while (busy && waited < 600);
+
+    // one message cut three flits short, one dropped whole
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = rx[p].credits;
+      if (held[p] == 0 || held[p] >= 8) begin
+        error($sformatf("port %0d: link holds %0d credits after output %0d sent %0d messages", p, held[p], dest[p],
+                        granted[p]));
+        continue;
+      end
+      cut = new_message(p, dest[p], held[p] + 2, in_chan);
+      cut.exact_kept = held[p] - 1;
+      lost = new_message(p, dest[p], 3, in_chan);
+      lost.exact_kept = -1;
+      rx[p].rogue = 1;
+      rx[p].queue.push_back(cut);
+      rx[p].queue.push_back(lost);
+    end
+    waited = 0;
+    while (!links_idle() && waited < 200) begin
+      next_cycle();
+      waited++;
+    end
+    wait_cycles(20);
+    $display("fill: output offset %0d, free slots per port %0d %0d %0d %0d %0d %0d %0d %0d", shift,
+             held[0], held[1], held[2], held[3], held[4], held[5], held[6], held[7]);
+
+    // Every message sent on credit must leave, and the counters must match exactly.
+    for (int p = 0; p < PORTS; p++) begin
+      rx[p].rogue = 0;
+      tx[dest[p]].grant = 8;
+      tx[dest[p]].serve_channel(out_chan);
+    end
+    wait_drain();
+    for (int p = 0; p < PORTS; p++)
+      if (board.overrun[p] != 7)
+        error($sformatf("port %0d: %0d flits dropped, expected 7", p, board.overrun[p]));
+    check_counters(0);
+    if (last)
+      check_counter_clears();
+  endtask
+
+  // Each counter is cleared alone, and every other counter of its tile must keep its value.
+  task automatic check_counter_clears();
+    bit [11:0] base [3] = '{ADDR_RX_OVERRUN, ADDR_RX_UNROUTED, ADDR_TX_BAD_CREDIT};
+    string     name [3] = '{"RX_OVERRUN", "RX_UNROUTED", "TX_BAD_CREDIT"};
+    int        value [3][PORTS];
+    int        order [$];
+
+    for (int p = 0; p < PORTS; p++) begin
+      value[0][p] = board.overrun[p];
+      value[1][p] = board.unrouted[p];
+      value[2][p] = board.bad_credit[p];
+      for (int kind = 0; kind < 3; kind++)
+        if (value[kind][p] == 0)
+          error($sformatf("%s[%0d] has no count to clear", name[kind], p));
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      order.delete();
+      for (int i = 0; i < 6; i++)
+        order.insert(rng.below(order.size() + 1), i);
+      foreach (order[i]) begin
+        int kind = order[i] / 2;
+        int p = 2 * t + order[i] % 2;
+        reg_write(base[kind] + 12'(4 * p), {rng.next()});
+        value[kind][p] = 0;
+        for (int other = 0; other < 6; other++)
+          read_expect(base[other / 2] + 12'(4 * (2 * t + other % 2)), value[other / 2][2 * t + other % 2],
+                      $sformatf("%s[%0d] after clearing %s[%0d]", name[other / 2], 2 * t + other % 2, name[kind], p));
+      end
+      for (int p = 0; p < PORTS; p++)
+        for (int kind = 0; kind < 3; kind++)
+          read_expect(base[kind] + 12'(4 * p), value[kind][p],
+                      $sformatf("%s[%0d] after clearing tile %0d", name[kind], p, t));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      board.overrun[p] = 0;
+      board.unrouted[p] = 0;
+      board.unrouted_slack[p] = 0;
+      board.bad_credit[p] = 0;
+    end
+  endtask
+
+  // CLOCK STOP BY REGION
+  // For every ordered pair of devices, the source loads one region for an output that holds no transmit credit.
+  // Four pairs run at a time, split on the lowest bit in which the two devices differ, so no source is an output.
+  task automatic run_regions();
+    int round = 0;
+    int stopped = 0;
+    write_config(ADDR_EG_THRESHOLD, 4);
+    stop_checks = 1;
+    for (int mask = 1; mask < PORTS; mask++)
+      for (int side = 0; side < 2; side++) begin
+        int  split = mask & -mask;
+        int  out_chan = 1 + round;
+        int  waited = 0;
+        bit  source [PORTS];
+        for (int d = 0; d < PORTS; d++)
+          source[d] = ((d & split) != 0) == side;
+        for (int t = 0; t < TILES; t++)
+          write_route(t, round, 1, out_chan, 0);
+        for (int d = 0; d < PORTS; d++)
+          if (source[d])
+            for (int i = 0; i < 6; i++)
+              rx[d].queue.push_back(new_message(d, d ^ mask, 7, round));
+        while (!links_idle() && waited < 400) begin
+          next_cycle();
+          waited++;
+        end
+        wait_cycles(40);
+        for (int d = 0; d < PORTS; d++)
+          if (source[d] && !clkstop[d])
+            error($sformatf("clkstop[%0d] low with 48 flits for output %0d above threshold", d, d ^ mask));
+          else if (!source[d] && clkstop[d])
+            error($sformatf("clkstop[%0d] high with its own egress above threshold", d));
+          else if (source[d])
+            stopped++;
+
+        for (int d = 0; d < PORTS; d++)
+          if (!source[d]) begin
+            tx[d].grant = 4;
+            tx[d].serve_channel(out_chan);
+          end
+        wait_drain();
+        wait_cycles(12);
+        if (clkstop != 0)
+          error($sformatf("clkstop %h after the drain", clkstop));
+        round++;
+      end
+    $display("regions: %0d of 56 source and output pairs stopped their source", stopped);
+    stop_checks = 0;
+    write_config(ADDR_EG_THRESHOLD, 8);
+    check_counters(0);
+  endtask
+
+  // A chained test starts from a core reset and the bench's defaults.
+  task automatic restart();
+    assert_core_reset();
+    #(core_reset_ns());
+    release_core_reset();
+    traffic_defaults();
+    bad_credit_percent = 0;
+    stop_checks = 0;
+    for (int k = 0; k < PORTS; k++)
+      tx[k].defaults();
+    wait_ready();
+    wait_cycles(20);
+  endtask
+
   // VERDICT
   task automatic finish_run();
     if (have_throughput)
@@ -1427,13 +1678,27 @@ module xbr_tb;
     figure_first_flit = 0;
     figure_clkstop = 0;
 
-    case (test_name)
-      "workload":   limit_cycles = 20000;
-      "latency":    limit_cycles = 10000;
-      "apb":        limit_cycles = 40000;
-      "reset_core": limit_cycles = 80000;
-      default:      limit_cycles = 30000;
-    endcase
+    // A run may chain tests, as in +test=clkstop,regions.
+    tests.delete();
+    begin
+      string word = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(word);
+          word = "";
+        end
+        else
+          word = {word, test_name.substr(i, i)};
+    end
+    limit_cycles = 0;
+    foreach (tests[i])
+      case (tests[i])
+        "workload":   limit_cycles += 20000;
+        "latency":    limit_cycles += 10000;
+        "apb":        limit_cycles += 40000;
+        "reset_core": limit_cycles += 80000;
+        default:      limit_cycles += 30000;
+      endcase
     fork
       begin
         #(limit_cycles * period_ns);
@@ -1446,18 +1711,24 @@ module xbr_tb;
     #1;
     running = 1;
     power_up();
-    case (test_name)
-      "workload":   run_workload();
-      "latency":    run_latency();
-      "mixed":      run_mixed();
-      "apb":        run_apb();
-      "clkstop":    run_clkstop();
-      "overrun":    run_overrun();
-      "reset_core": run_reset(1, 0);
-      "reset_apb":  run_reset(0, 1);
-      "reset_both": run_reset(1, 1);
-      default:      error($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0)
+        restart();
+      case (tests[i])
+        "workload":   run_workload();
+        "latency":    run_latency();
+        "mixed":      run_mixed();
+        "apb":        run_apb();
+        "clkstop":    run_clkstop();
+        "overrun":    run_overrun();
+        "reset_core": run_reset(1, 0);
+        "reset_apb":  run_reset(0, 1);
+        "reset_both": run_reset(1, 1);
+        "fill":       run_fill();
+        "regions":    run_regions();
+        default:      error($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     finish_run();
   end
 

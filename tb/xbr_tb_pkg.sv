@@ -91,6 +91,7 @@ package xbr_tb_pkg;
     bit        may_cut;               // sent without credit, may be shortened or dropped
     int        kept;                  // payload flits delivered
     int        stream_offset;         // flits sent before it into an empty region, or -1
+    int        exact_kept;            // payload flits that must leave, -1 if it must be dropped, -2 if free
 
     function new(int source, int destination, int payload, int channel, int tag);
       bit [24:0] filler;
@@ -119,6 +120,7 @@ package xbr_tb_pkg;
       may_cut = 0;
       kept = 0;
       stream_offset = -1;
+      exact_kept = -2;
     endfunction
 
     function bit routed_somehow();
@@ -316,6 +318,11 @@ package xbr_tb_pkg;
           return chan;
         end
         m = expected[port][found];
+        if (m.exact_kept == -1)
+          error($sformatf("port %0d: message %h left, but its header found the region full", port, tag));
+        else if (m.exact_kept >= 0 && length[port] != m.exact_kept)
+          error($sformatf("port %0d: message %h kept %0d payload flits, the region had room for %0d",
+                          port, tag, length[port], m.exact_kept));
         for (int i = 0; i < found; i++)
           if (expected[port][i].src == m.src && expected[port][i].chan == m.chan &&
               !expected[port][i].optional && !expected[port][i].may_cut)
@@ -414,6 +421,8 @@ package xbr_tb_pkg;
         foreach (expected[k][i]) begin
           message m = expected[k][i];
           if (m.may_cut) begin
+            if (m.exact_kept >= 0)
+              error($sformatf("port %0d: message %h was dropped, but the region had room for its header", k, m.id));
             overrun[m.src] += m.len + 1;
             dropped_messages++;
             check_early(m, 0);
@@ -479,6 +488,13 @@ package xbr_tb_pkg;
 
     function bit idle();
       return current == null && queue.size() == 0;
+    endfunction
+
+    // Messages not yet started are taken back.
+    function void withdraw();
+      queue.delete();
+      if (current != null && index == 0)
+        current = null;
     endfunction
 
     function bit inside_message(longint at_edge);
@@ -564,6 +580,11 @@ package xbr_tb_pkg;
 
     function new(int number);
       port = number;
+      defaults();
+      was_ready = 0;
+    endfunction
+
+    function void defaults();
       for (int c = 0; c < DEPTH; c++)
         serve[c] = 0;
       grant = 4;
@@ -571,7 +592,6 @@ package xbr_tb_pkg;
       delay_high = 4;
       stalled = 0;
       only_running = 0;
-      was_ready = 0;
     endfunction
 
     function void schedule(int chan, longint at_edge);
