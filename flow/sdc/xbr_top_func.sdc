@@ -68,6 +68,14 @@ set_input_delay {*}$link_outside -min 0.0 $link_inputs
 set_output_delay {*}$link_outside -max 3.0 $link_outputs
 set_output_delay {*}$link_outside -min 0.0 $link_outputs
 
+# The link blocks' clock can land 5% after our mean insertion (0.26 ns at slow), and the flat mean
+# lies about 0.09 ns ahead of the spine's. A budget from our own mean arrival shows neither, so the
+# flow alone asks for that much more hold at the link outputs, and its repair puts the delay
+# between the tile pins and the ports. Flat timing judges the result against the link clock.
+if {[info exists ::env(TEST_PINS_FREE)] && [info exists ::env(LINK_OUTPUT_HOLD_NS)]} {
+  set_output_delay {*}$link_outside -min [expr {-$::env(LINK_OUTPUT_HOLD_NS)}] $link_outputs
+}
+
 # CLOCK STOP
 set_output_delay {*}$core_outside -max 3.8 [get_ports {clkstop[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {clkstop[*]}]

@@ -67,6 +67,7 @@ export CTS_ARGS = -clk_nets {clk_spine pclk} -sink_clustering_enable -repair_clo
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export LINK_OUTPUT_HOLD_NS = 0.35
 export SETUP_SLACK_MARGIN = 0.0
 
 # GLOBAL ROUTE

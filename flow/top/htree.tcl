@@ -5,7 +5,11 @@ lassign $::top_center center_x center_y
 
 set insertion_min 4.6                          ;# ns at slow, every flop and SRAM clock pin
 set insertion_max 5.1
-set ::insertion_target [expr {($insertion_min + $insertion_max) / 2}]
+
+# Extraction put the tiles' leaves 0.16 ns later than placement parasitics did in the fifth routed
+# run (0.13 ns of it at the taps), so the trunk aims that much short of the window's middle.
+set extraction_lag 0.13                        ;# ns, tiles' leaves
+set ::insertion_target [expr {($insertion_min + $insertion_max) / 2 - $extraction_lag}]
 set arm_offset 12.0                            ;# um from the center to each arm driver
 
 # TIMING SETUP

@@ -2,10 +2,10 @@
 # The spine's tree is balanced in itself but sits shallower than a tile's, so delay cells go in
 # ahead of clk_spine_root until the spine registers' mean arrival meets the tiles' mean leaf
 # arrival. Arrivals are still nominal at slow, as set up in htree.tcl.
-# Placement parasitics read the spine's tree faster than extraction does, relative to the H-tree:
-# in a routed run the taps came 0.12 ns and the spine registers 0.42 ns later once
-# extracted. The branch therefore stops that much early.
-set extraction_lag 0.30                                    ;# ns, spine against the taps
+# Placement parasitics read the spine's tree faster than extraction does, relative to the tiles:
+# in the fifth routed run the tiles' leaves came 0.16 ns and the spine registers 0.33 ns later
+# once extracted. The branch therefore stops the difference short of the tiles' mean leaf.
+set extraction_lag 0.17                                    ;# ns, spine against the tiles' leaves
 set block [ord::get_db_block]
 set spine_root [[$block findInst clk_spine_root] findITerm A]
 lassign $::top_center center_x center_y
