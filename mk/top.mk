@@ -9,7 +9,7 @@ TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk W
 
 .PHONY: top-synth top-floorplan top-place top-congestion top-cts top-grt top-route top-final top-all \
 	top-timing top-clock top-image top-synth-run top-floorplan-run top-place-run top-cts-run \
-	top-grt-run top-route-run top-final-run
+	top-grt-run top-route-run top-final-run top-eco top-eco-run
 
 # STAGES
 # A stage runs again only when the content of one of its inputs has changed (scripts/stage.sh). It
@@ -84,16 +84,31 @@ top-route-run:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
 
 top-final: top-route
-	$(TOP_STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed.odb $(TILE_GDS) $(TOP_SETTINGS) -- \
+	$(TOP_STAGE) $(TOP_BUILD)/finished.gds $(TOP_BUILD)/routed.odb $(TILE_GDS) $(TOP_SETTINGS) -- \
 		$(MAKE) top-final-run
 
 top-final-run:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/finished.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/finished.gds
+
+# ECO
+# Swaps on the routed database (flow/top/eco.tcl) go in ahead of the final report, which writes
+# the netlist, parasitics and layout again, and the GDS.
+top-eco: top-final
+	$(TOP_STAGE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/finished.odb $(TILE_GDS) $(TOP_SETTINGS) \
+		flow/top/eco.tcl -- $(MAKE) top-eco-run
+
+top-eco-run:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		TOP_ECO_IN=$(abspath $(TOP_BUILD))/finished.odb TOP_ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
-top-all: top-final
+top-all: top-eco
 
 # REPORTS
 # Slack at both corners and the clock arrivals, on any stage's database (TOP_DB).
