@@ -126,7 +126,7 @@ The status column gives the run that covers each row as of commit 90db0fa.
        and in the spine.
      - Scan shift simulation of every chain with a 0011 pattern. Crossings
        check in mode ``shift``.
-     - partly run: scan shift of chains 0 and 1 of the placed tile passes; spine chains and the crossings check in shift wait for the top scan
+     - passes: scan shift of all 11 chains of the final top netlist, 17,986 flops (``make own-scan-shift``, run 8 of ``runs/top/closure.rst``); crossings check of the top passes, which reads mode shift for chains only
    * - DR-9
      - A vertical arm of 300 um is too narrow. At least 528 data nets and
        about 180 control nets cross the die's center line on Metal2 and Metal4
@@ -137,7 +137,7 @@ The status column gives the run that covers each row as of commit 90db0fa.
        the tracks, and a die about 3.45 mm wide.
      - Top global route with the tile abstracts and a congestion report at the
        center. Count of nets crossing the center line in the placed DEF.
-     - passes at placement: 922 nets cross the center line, 49% of the arm tracks, no overflow (``runs/top/placement.rst``, estimate on an abstract)
+     - passes: 922 nets cross the center line at placement, 49% of the arm tracks; the routed top has no global-route overflow and no router violation (``runs/top/closure.rst``)
    * - DR-10
      - Insertion was planned at 3.6 ns, while the link blocks are clocked at
        5.1 ns and assume ours matches. Our output register launches at 3.6 ns
@@ -150,7 +150,7 @@ The status column gives the run that covers each row as of commit 90db0fa.
      - First full pass: flat timing script at slow and fast with the link
        blocks' clock as in CR-4, reporting output hold at the link ports.
        Insertion range and tap spread from the clock tree script.
-     - not run yet: flat timing of both routed levels
+     - passes in flat timing of run 8: every clock pin at 4.650 to 5.039 ns at slow, link output hold +0.376 ns slow and +0.121 ns fast (``runs/top/closure.rst``)
    * - DR-11
      - The skew budget left out the 5% derate on unshared branches. With
        3.6 ns unshared on each side the derate adds 0.36 ns, so 0.4 ns of
@@ -162,7 +162,7 @@ The status column gives the run that covers each row as of commit 90db0fa.
        net (about 700 cells, about 11,000 um2).
      - First full pass: flat timing script with skew at both corners, and hold
        on tile-to-spine paths at both corners.
-     - partly run: tile skew 0.204 ns at sign-off (``runs/tile/10_signoff.rst``); flat skew not run yet
+     - passes in flat timing of run 8: skew 0.555 ns slow and 0.264 ns fast with the derates, register hold +0.156 ns slow and +0.042 ns fast (``runs/top/closure.rst``)
    * - DR-12
      - SRAM input hold was budgeted at 0.4 to 1.0 ns. The slow Liberty gives
        1.02 to 1.09 ns on DIN and 0.89 to 1.02 ns on ADDR at the expected
@@ -250,7 +250,7 @@ the case through the plan.
        matches ours, with early and late values 5% either side.
      - First full pass: flat timing script, with hold on the link ports at
        both corners.
-     - constraint written (``flow/sdc/xbr_top_func.sdc``); flat timing not run yet
+     - passes in flat timing of run 8: link output hold +0.376 ns slow and +0.121 ns fast, link input hold +0.654 ns and +0.218 ns; the flow asks for 0.35 ns more hold at the link outputs to get there (``runs/top/closure.rst``)
    * - CR-5
      - Dropping a single overrun flit breaks message framing. A link block
        sends without credit, and payload flit 3 of a 9-flit message finds its

@@ -450,8 +450,7 @@ east through the band.
 The band of 1,440 um by 970 um holds the 450,000 um2 of cells at about 32%
 density, which leaves room for the 64-bit write and read buses at the macro
 pins and for the hold cells there. The 40 um gap in the north row carries the
-clock from the pin into the band. The outline is fixed at RTL freeze from the
-first routed run.
+clock from the pin into the band. The outline was fixed at RTL freeze.
 
 Pin order on the east edge follows the logic cones behind the pins, the bit
 order of the crossbar data first and then the control. This is the
@@ -592,6 +591,33 @@ in range whose tile comes nearest 15,000 cells. That is 32 (16,473 cells
 without buffers, against 20,651 at 64 and 28,143 at 128; the record is
 ``runs/tile/route_depth.rst``), so a port addresses 32 transactor channels in
 this release. ``CONFIG`` reports the depth.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The last change before
+it made the tile's checks wait for the reset, because gate-level runs of the
+top start from random register values (the checks are assertions and are left
+out by synthesis). Any later change needs a reason from a report, a review or a
+failing test. The outlines at freeze come from the tile's whole sign-off run
+(``runs/tile/12_signoff.rst``) and the top's eighth routed run
+(``runs/top/closure.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (mm2)
+   * - ``xbr_tile``
+     - 1,449.6
+     - 1,436.4
+     - 2.082
+   * - ``xbr_top``
+     - 3,459.84
+     - 2,918.16
+     - 10.096
 
 Verification
 ------------

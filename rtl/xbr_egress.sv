@@ -146,8 +146,19 @@ module xbr_egress
   end
 
   // CHECKS
+  // The check waits until a clock edge has seen the reset asserted, since a
+  // simulation that starts from random register values holds garbage until
+  // then. The flag drives no logic and is left out by synthesis.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && push && !pop) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && push && !pop) begin
       assert (int'(fill) < EGRESS_DEPTH);
     end
   end

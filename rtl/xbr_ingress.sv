@@ -513,12 +513,27 @@ module xbr_ingress
   end
 
   // CHECKS
+  // A simulation that starts from random register values holds garbage until
+  // the reset has reached this unit, so the checks wait until a clock edge has
+  // seen it asserted. The flag drives no logic and is left out by synthesis.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A read must find a written slot ahead of the write pointer, not counting
   // the flit still in the decode register. After the announcement the spine
   // strobes only for this message, and every strobe still owed a flit must
-  // find it.
+  // find it. The SRAM gives no defined result for a read and a write of one
+  // word in one cycle.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
+      if ((dec_write || dec_rewrite) && read_now && !scan_en) begin
+        assert ({dec_voq, dec_slot} != {voq_sel, read_ptr[voq_sel]});
+      end
       for (int v = 0; v < 8; v++) begin
         assert (occupancy[v] <= 7'(VOQ_SLOTS));
       end

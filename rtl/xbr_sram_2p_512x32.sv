@@ -11,13 +11,7 @@ module xbr_sram_2p_512x32 (
 );
 
   // The macro gives no defined result for a read and a write of one word in
-  // the same cycle, so the ingress must keep them apart.
-  always_ff @(posedge clk) begin
-    if (write_enable && read_enable) begin
-      assert (write_addr != read_addr);
-    end
-  end
-
+  // the same cycle, so the ingress must keep them apart. Its checks hold that.
   // A_DLY and B_DLY are tied high as the datasheet requires. BIST is unused.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),

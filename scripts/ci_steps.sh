@@ -44,8 +44,9 @@ step four_state make own-four-state
 step own_check_cases make own-cases
 
 # FUNCTION
-step function_top signoff_step "$BUILD/ci/function_top.log" run signoff/xbr_top.toml --only lock,design,bench,mutants -j "$JOBS" --out "$BUILD/ci/function_top"
-step function_tile signoff_step "$BUILD/ci/function_tile.log" run signoff/xbr_tile.toml --only lock,design,bench -j "$JOBS" --out "$BUILD/ci/function_tile"
+# Coverage and the tile's mutants joined at RTL freeze.
+step function_top signoff_step "$BUILD/ci/function_top.log" run signoff/xbr_top.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$BUILD/ci/function_top"
+step function_tile signoff_step "$BUILD/ci/function_tile.log" run signoff/xbr_tile.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$BUILD/ci/function_tile"
 
 # TILE THROUGH GLOBAL PLACEMENT
 step tile_place make tile-place
