@@ -214,121 +214,42 @@ each layout and simulation script on a missing file.
 Status
 ------
 
-The final top is not built yet. We ran every check on the latest data of both
-levels. For the tile that is the sign-off run in Tile sign-off after the
-routing table change, whose IR figures are valid. For the top it is the
-sign-off run of the third routed layout (Top routing to GDS, section Results),
-which was stopped before it wrote its report. That top was built on an earlier
-routing of the tile with the same pins, so its flat figures are a trial and not
-a result. Times are wall clock on the shared machine, two threads a session.
+All eight checks pass on the whole sign-off runs of both levels at commit
+9fcad93, in 9 minutes 21 seconds. The verdict lines and the worst flat paths
+are in the run record Own checks on the signed-off levels. The main figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Time
      - Result
    * - ``own-flat-timing``
-     - 1 min 55 s, sessions of 50 to 60 s
-     - FAIL in three of four sessions (below)
+     - setup +0.027 ns at slow, hold +0.042 ns at fast, link output hold
+       +0.376 ns slow and +0.121 ns fast, shift hold +0.064 ns at fast
    * - ``own-clock-insertion``
-     - 40 s
-     - FAIL, spine registers up to 5.363 ns at slow (below)
+     - 4.650 to 5.039 ns at slow, skew 0.555 ns slow and 0.264 ns fast
    * - ``own-tap-spread``
-     - 42 s
-     - PASS, 1.0 ps at slow and 0.5 ps at fast
+     - 2.5 ps at slow, 1.7 ps at fast
    * - ``own-hold-buffers``
-     - 2 s
-     - PASS, 2.01% in the tile, 1.30% in the top, 1.94% flat
+     - 2.01% in the tile, 5.79% in the top, 2.40% flat
    * - ``own-floorplan-targets``
-     - 1 s
-     - PASS, channels 37.80 um, arm 500.16 um, 2,696 tile pins and 1,236
-       ports on their sides
+     - channels 37.80 um, arm 500.16 um
    * - ``own-ir-split``
-     - under 1 s
-     - FAIL, the top's run wrote no ``report.json``
+     - 0.12% for tile and top together
    * - ``own-four-state``
-     - 1 s
-     - PASS, 317 samples after reset
+     - 317 samples after reset, no control output at x or z
    * - ``own-scan-shift``
-     - 6 min 45 s
-     - PASS. Chains of 2,124 and 2,130 flops in each tile, 504 and 415 in the
-       spine, 51 on ``pclk``, together the 17,986 scan flops of the netlists
-   * - ``own-cases``
-     - 3 s
-     - 14 of 14 bad and missing inputs fail as expected
+     - 11 chains, 17,986 flops
 
-.. list-table::
-   :header-rows: 1
+The first trial of these checks ran on the third routed top, built on an
+earlier routing of the tile with the same pins. It found the link outputs
+missing hold against the link blocks' late clock (-0.167 ns at slow, -0.112 ns
+at fast, 331 and 510 endpoints), which no sign-off view times, and the spine's
+registers up to 5.363 ns. Both are fixed in the flow, as the run record Top on
+the current tile describes. Port misses of 3 to 10 ps at fast in that trial
+came from the mean arrival of the flat design, which lies 0.09 ns before the
+spine's own.
 
-   * - Session
-     - Setup WNS (ns)
-     - Hold WNS (ns)
-     - Hold TNS (ns)
-     - Failing hold endpoints
-   * - slow ``func``
-     - +0.166
-     - -0.167
-     - -28.226
-     - 331, all link outputs
-   * - fast ``func``
-     - +3.720
-     - -0.112
-     - -35.681
-     - 510 link outputs and 2 scan inputs
-   * - slow ``shift``
-     - +3.216
-     - +0.072
-     - 0
-     - none
-   * - fast ``shift``
-     - +6.508
-     - -0.010
-     - -0.027
-     - 6 scan and link inputs
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Tile registers (ns)
-     - Spine registers (ns)
-     - Skew (ns)
-     - Tap spread (ps)
-   * - slow
-     - 4.825 to 5.045, mean 4.906
-     - 5.091 to 5.363, mean 5.195
-     - 0.728
-     - 1.0
-   * - fast
-     - 2.051 to 2.140, mean 2.085
-     - 2.141 to 2.243, mean 2.178
-     - 0.270
-     - 0.5
-
-What the trial shows:
-
-* Every figure that lies inside one level matches that level's sign-off. Setup
-  at slow (+0.166 ns, an SRAM read in the tile), register hold (+0.156 ns at
-  slow and +0.042 ns at fast, SRAM inputs in the tile) and setup in ``shift``
-  (+3.216 and +6.508 ns, the bound from ``pclk`` to ``clk`` in the spine) are
-  the levels' own worst paths.
-* Link outputs miss hold at the link blocks' edge at both corners. At slow a
-  tile's egress register launches at 4.604 ns (early) and reaches the pin
-  0.634 ns later, while ``link_clk`` captures at 5.355 ns (late). Neither
-  level's sign-off times ``link_clk``, so no hold repair has seen these paths.
-  The link clock itself followed the corner as intended (5.100 ns at slow,
-  2.166 ns at fast from mean insertions of 4.921 and 2.090 ns).
-* The port misses at fast (``scan_in[8]`` and ``scan_in[9]`` by 4 and 10 ps,
-  and in ``shift`` also bit 49 of links 0, 2, 4 and 6 by 3 to 4 ps) come from
-  the mean arrival of the flat design, which lies 0.09 ns before the spine's.
-  The top's sign-off gave +0.081 and +0.087 ns on the two scan paths.
-* The spine's late registers are the third run's known miss. The fourth run
-  moved the spine branch earlier and has not been through sign-off.
-
-On the final data all eight run with ``make own-checks`` once both sign-off
-runs have written their folders, in about 6.5 minutes (the scan shift
-simulation). A single check runs with its own target, for example
-``make own-flat-timing``. To run on another sign-off run of the top, give its
-folder, for example ``make own-checks OWN_TOP_SIGNOFF=<folder>
-OWN_OUT=<folder>``.
+A single check runs with its own target, for example ``make
+own-flat-timing``. To run on another sign-off run of the top, give its folder,
+for example ``make own-checks OWN_TOP_SIGNOFF=<folder> OWN_OUT=<folder>``.

@@ -23,3 +23,7 @@ top-route-3,xbr_top,84bfec9,route,0.270,0.0,0.075,0,0,191588,"sign-off SPEF; tap
 top-cts-4,xbr_top,9c5633a,cts,-0.026,-0.03,0.001,,,,"spine branch stops 0.30 ns short of the tiles' mean leaf; 388 hold buffers"
 top-grt-4,xbr_top,9c5633a,grt,0.022,0.0,0.126,0,,195369,"as top-grt-3"
 top-route-4,xbr_top,9c5633a,route,0.642,0.0,0.117,0,0,195663,"flow SPEF, one extraction for both corners; spine registers 4.644 to 4.878 ns, tiles' mean leaf 4.893 ns at slow"
+top-route-5,xbr_top,9084f1c,route,-0.086,-0.11,-0.077,0,0,201037,"slacks from flat timing; current tile's views, synthesis to GDS with 4 threads; flat timing: link output hold -0.085 ns slow, -0.077 ns fast; tiles 4.912 to 5.137 ns (runs/top/closure.rst)"
+top-route-6,xbr_top,5ecc8cd,route,-0.035,,0.042,0,0,209752,"slacks from flat timing; flow asks 0.35 ns more hold at link outputs; flat link output hold +0.302 ns slow, +0.066 ns fast; a tile register at 5.165 ns"
+top-route-7,xbr_top,5ecc8cd,route,0.103,0.0,0.026,0,0,205275,"slacks from flat timing; trunk and spine branch centered; flat timing passes; spine registers 4.730 to 5.120 ns"
+top-eco-8,xbr_top,44007f9,eco,0.027,0.0,0.042,0,0,205275,"slacks from flat timing; spine branch dlygate4sd2 swapped for dlygate4sd1; flat timing, insertion 4.650 to 5.039 ns, skew 0.555 ns and tap spread 2.5 ps pass"

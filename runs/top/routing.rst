@@ -164,6 +164,5 @@ Not done
   above rest on the flow's single SPEF.
 * No metal fill: ``6_1_fill`` copies the database, and sign-off does not read
   density.
-* The stricter antenna deck of the kit (``signoff help closing``) was not run
-  on the merged GDS, so the diodes beside the tile pins are not yet confirmed
-  by it.
+* The stricter antenna deck of the kit was not run on these layouts. It ran
+  later on the eighth layout (Sign-off of the routed top).

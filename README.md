@@ -9,40 +9,42 @@ matcher, clock-stop aggregation and the APB3 register block on its own clock.
 
 <img src="runs/top/routed.png" width="360" alt="Routed top level: four tiles around the spine">
 
-The design is **not signed off**. Open items are listed in `signoff/pending`
-and below.
+Both levels pass the sign-off command in whole runs on the frozen RTL. The
+project's own checks cover what the command does not measure. Open items are
+listed in `signoff/pending` and under Status.
 
 ## Targets and results
 
-Figures name the run that gave them. Timing at the top rests on the tile's
-abstract and Liberty views, so top figures are estimates until flat timing
-across both levels has run.
+Figures name the run that gave them. Tile rows come from the tile's whole
+sign-off run (`runs/tile/12_signoff.rst`), top rows from the top's whole run
+on the eighth routed layout (`runs/top/signoff.rst`), and flat rows from
+`make own-checks` on the netlists and parasitics of those two runs
+(`runs/top/own_checks.rst`). Both runs and the own checks were made at commit
+9fcad93.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, uniform random 8-flit messages (bench, lowest port) | at least 85% | 89% | `signoff run signoff/xbr_top.toml --only bench`, commit 90db0fa |
+| Throughput, uniform random 8-flit messages (bench, lowest port) | at least 85% | 89% | bench `workload`, sign-off runs of both levels |
 | Throughput in the cycle model (lowest port) | at least 90% | 91.3% (seed 2), 91.7% (seed 1) | `python3 model/xbr_cycle.py`, commit 58f5504 |
-| First flit, input register to output port register | at most 14 cycles | 11 | bench `latency`, commit 90db0fa |
-| Egress threshold to clock stop | at most 5 cycles | 3 | bench `latency`, commit 90db0fa |
-| Tile setup at slow, 8.51 ns, 5% OCV, 250 ps uncertainty | slack at least 0 | +0.166 ns | tile sign-off run, `runs/tile/11_signoff.rst` |
-| Tile hold at fast (slow) | slack at least 0 | +0.042 ns (+0.156 ns) | tile sign-off run |
+| First flit, input register to output port register | at most 14 cycles | 11 | bench `latency` |
+| Egress threshold to clock stop | at most 5 cycles | 3 | bench `latency` |
+| Coverage, lines and branches | at least 90% | 100%, 99.3% at each level | sign-off runs |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | tile 28 and 19, top 26 and 19 | sign-off runs |
+| Tile setup at slow, hold at fast | slack at least 0 | +0.166 ns, +0.042 ns | tile sign-off run |
 | Tile DRC, LVS, router violations, antennas | none | all clean | tile sign-off run |
+| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.080 ns, +0.020 ns | top sign-off run |
+| Top DRC, LVS, router violations | none | all clean (tile as a signed-off block) | top sign-off run |
 | Tile utilization | 52% | 50.9% routed | tile sign-off run |
-| Hold buffers, tile and flat | under 10% of cell area | 2.04% tile, 1.97% flat | `make own-hold-buffers` on the routed tile and the first routed top |
-| Tile clock skew and latency from its pin (slow) | skew part of 0.8 ns flat | 0.219 ns, 1.52 ns | tile sign-off run |
-| Tile static IR drop | 1.5% | 0.04% (fed over every strap) | tile sign-off run |
+| Flat setup, func, slow | slack at least 0 | +0.027 ns | `make own-flat-timing` |
+| Flat hold, func and shift, slow and fast | slack at least 0 | +0.042 ns (fast, func) | `make own-flat-timing` |
+| Link output hold against the link blocks' clock | slack at least 0 | +0.376 ns slow, +0.121 ns fast | `make own-flat-timing` |
+| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.650 to 5.039 ns | `make own-clock-insertion` |
+| Skew across the flattened design, with derates | at most 0.8 ns | 0.555 ns slow, 0.264 ns fast | `make own-clock-insertion` |
+| Tap arrival spread | at most 60 ps | 2.5 ps slow, 1.7 ps fast | `make own-tap-spread` |
+| Hold buffers, share of cell area | under 10% | tile 2.01%, top 5.79%, flat 2.40% | `make own-hold-buffers` |
 | Plain channels between tiles | at most 40 um | 37.8 um | `make own-floorplan-targets` |
-| Insertion root to every flop and SRAM clock pin | at most 5.1 ns | not measured yet | `make own-clock-insertion` |
-| Skew across the flattened design | at most 0.8 ns | not measured yet | `make own-clock-insertion` |
-| Tap arrival spread | at most 60 ps | not measured yet | `make own-tap-spread` |
-| Flat setup and hold, both corners and modes | slack at least 0 | not run yet | `make own-flat-timing` |
-
-The tile rows come from the whole sign-off run of the tile on the RTL of commit
-90db0fa (`runs/tile/11_signoff.rst`, figures in `runs/signoff.csv`). That run
-failed only gatesim, since mended in the bench and the spine's checks
-(24 of 24 gate-level runs then passed), and mutants (24 of 30 caught, against
-26 needed). The top has been routed once, with open electrical, parasitic and
-H-tree items, and has not passed a whole run.
+| Scan shift through all 11 chains of the final netlists | every chain shifts | 17,986 flops pass | `make own-scan-shift` |
+| Static IR drop, tile and top | 1.5% each | 0.04% tile, 0.083% top, 0.12% together | sign-off runs, `make own-ir-split` |
 
 ## Layout of the repository
 
@@ -73,29 +75,39 @@ model`, the Debian package `rumur`. The IHP SG13G2 kit is used as installed in
 | `make test` | the landing checks (CI runs this through `.ci/run`) |
 | `make model` | the Murphi models, about 15 minutes, outside CI |
 | `make tile-place`, `make tile-views` | the tile through placement, or to GDS and its hand-off views |
-| `make top-place`, `make top-all` | the top through placement, or to GDS |
+| `make top-place`, `make top-all` | the top through placement, or to GDS with its ECO stage |
 | `make own-checks` | the project's own checks on the final layouts |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
 `make test` runs, in order: the model tests, the four-state simulation and the
-own checks' bad inputs, `signoff run --only lock,design,bench,mutants` on the
-top and `--only lock,design,bench` on the tile, the tile through global
-placement with its floorplan and scan check, `signoff run --early` on the
-placed tile, top synthesis and `signoff run --early` on the top's netlist. It
-took 8 minutes on 8 cores.
+own checks' bad inputs, `signoff run --only lock,design,bench,coverage,mutants`
+on the top and on the tile, the tile through global placement with its
+floorplan and scan check, `signoff run --early` on the placed tile, top
+synthesis and `signoff run --early` on the top's netlist. It took 12 minutes
+on a clean clone with 8 cores (commit 9fcad93).
+
+Flow stages run again only when the content of their inputs changes
+(`scripts/stage.sh`), starting from the database of the stage before. The
+top's last stage is a scripted ECO on the routed database
+(`flow/top/eco.tcl`).
 
 ## Status
 
-The design is not signed off and RTL freeze has not been declared. Open items
-stand in `signoff/pending`:
+RTL freeze was declared at commit 9fcad93, with the outlines in the
+specification (tile 1,449.6 x 1,436.4 um, top 3,459.84 x 2,918.16 um). Later
+RTL changes need a reason from a report, a review or a failing test.
 
-- the tile's mutant draw (24 of 30 caught, six survivors named in the tile's
-  sign-off record);
-- the top level, whose first routed pass still has H-tree tap nets without
-  parasitics, a few slew and capacitance misses, no spine scan chains and no
-  passing whole run;
-- the own checks that need both levels routed: flat timing, insertion and
-  skew, tap spread, the IR split and the scan shift of the spine's chains.
+Open or listed:
+
+- the H-tree's arms run on Metal5 and their drops on Metal4, not on TopMetal1
+  as planned, because TopMetal1 in the clock layers broke global routing and
+  put signal wires there (`runs/top/routing.rst`);
+- the spine's own clock tree spreads over 0.39 ns, which leaves 50 to 60 ps at
+  each end of the insertion window, and the tile-to-matcher setup paths keep
+  only +0.027 ns in flat timing (`runs/top/closure.rst`);
+- three tile mutants and four top mutants survive, named in the sign-off
+  records;
+- no metal fill is inserted, and sign-off does not check density.
 
 The specification, interface, review table and run records are in `doc/` and
 `runs/`.
