@@ -68,10 +68,11 @@ set_input_delay {*}$link_outside -min 0.0 $link_inputs
 set_output_delay {*}$link_outside -max 3.0 $link_outputs
 set_output_delay {*}$link_outside -min 0.0 $link_outputs
 
-# The link blocks' clock can land 5% after our mean insertion (0.26 ns at slow), and the flat mean
-# lies about 0.09 ns ahead of the spine's. A budget from our own mean arrival shows neither, so the
-# flow alone asks for that much more hold at the link outputs, and its repair puts the delay
-# between the tile pins and the ports. Flat timing judges the result against the link clock.
+# The link blocks' tree may land later than ours, up to half of the slow insertion at the fast
+# corner (2.55 ns), against the 2.17 ns that our own tree scales to. A budget from our own mean
+# arrival shows none of that, so the flow alone asks for more hold at the link outputs, and its
+# repair puts the delay between the tile pins and the ports. Flat timing judges the result against
+# the link clock and gives the range of link insertion over which every link port passes.
 if {[info exists ::env(TEST_PINS_FREE)] && [info exists ::env(LINK_OUTPUT_HOLD_NS)]} {
   set_output_delay {*}$link_outside -min [expr {-$::env(LINK_OUTPUT_HOLD_NS)}] $link_outputs
 }

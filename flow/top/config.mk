@@ -70,7 +70,10 @@ export CTS_ARGS = -clk_nets {clk_spine pclk} -sink_clustering_enable -repair_clo
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export LINK_OUTPUT_HOLD_NS = 0.35
+# 0.35 ns left link output hold at +0.130 ns at the fast corner in flat timing of release 1.0, so a
+# link tree later than 2.30 ns there missed. 0.35 ns more covers trees up to about 2.6 ns, and the
+# link outputs had 2.9 ns of setup slack at slow to spend on it.
+export LINK_OUTPUT_HOLD_NS = 0.70
 # The tile-to-matcher paths kept only +0.027 ns in flat timing of the eighth run, and one came out
 # at -0.020 ns in sign-off of a trial with the drawn H-tree, so repair aims 0.1 ns above zero.
 export SETUP_SLACK_MARGIN = 0.1
