@@ -1,4 +1,4 @@
-include = "signoff/xbr_tile.limits.toml"
+include = ["signoff/xbr_tile.limits.toml", "signoff/xbr_tile.power.toml"]
 design = "designs/xbr_tile.json"
 
 [files]

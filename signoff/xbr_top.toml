@@ -1,4 +1,4 @@
-include = "signoff/xbr_top.limits.toml"
+include = ["signoff/xbr_top.limits.toml", "signoff/xbr_top.power.toml"]
 design = "designs/xbr_top.json"
 
 [files]
