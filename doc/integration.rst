@@ -420,47 +420,55 @@ Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. Their pins are horizontal TopMetal2
-straps 2.2 um wide, every 75.6 um for each net, that run from 0.96 um to
-3,458.88 um across the die. One more ``VSS`` strap, at y 1,428.9 um, is cut
-over the arm between x 1,536.22 and 1,915.07 um, and its two halves end at
-x 9.82 and 3,441.47 um, short of the die edges (closing run,
-``layout/final.def``). The chip joins the straps at their ends, at the west and
-east edges.
+straps 10 um wide, one of each net every 75.6 um, that run across the die from
+the west edge to the east edge. One ``VSS`` strap, at y 1,430 um, is cut over
+the clock root pin, and its two halves each reach one edge.
+
+The chip feeds the block at the die edge only, since nothing lies above
+TopMetal2 in this kit and the chip places no bump over the block. At the west
+and east edges the chip's grid must join the end of every strap, on TopMetal2
+or by TopVia2 from its own TopMetal1, with at least the strap's width of metal
+and vias. Both ends of every strap must be joined, because a strap fed at one
+end drops four times as much. Sign-off takes exactly these points as the
+top's supply sources (``signoff/xbr_top.power.toml``, written by
+``signoff/power_sources.py`` from the routed top).
 
 Under the straps the top's grid has TopMetal1 straps over the spine and the
 port strips and Metal1 rails in its rows. The tiles bring their supply pins up
-on TopMetal1, joined to the straps above, and inside a tile the grid is on
-Metal5 and TopMetal1, with the SRAM supply pins (VDD!, VSS! and VDDARRAY!) on
-Metal4 joined to it and VDDARRAY! on ``VDD``.
+on TopMetal1, joined to the straps above, and inside a tile the grid is Metal1
+rails, Metal5 straps and TopMetal1 stripes, with the SRAM supply pins (VDD!,
+VSS! and VDDARRAY!) on Metal4 joined to it and VDDARRAY! on ``VDD``. The tile's
+sign-off feeds it where the top's straps cross its TopMetal1 stripes, as placed
+at ``u_tile0``, which drops most of the four placements
+(``signoff/xbr_tile.power.toml``).
 
 Static IR drop is shared between the levels, at most 1.5% inside a tile and
-1.5% at the top, 3% in all. The chip's own drop up to our straps is outside
+1.5% at the top, 3% in all. The chip's own drop up to our strap ends is outside
 this budget.
 
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop, bench workload, slow (sign-off runs, closing run,
-       commit ed6d01c)
-     - Value
+   * - Static IR drop, bench workload, typical
+     - Release 1.0, every strap fed along its length
+     - Release 1.1, fed as above
      - Share
    * - tile
-     - 0.071% (0.86 mV)
+     - 0.071%
+     - RELEASE11_TILE_IR
      - 1.5%
    * - top
-     - 0.121% (1.45 mV)
+     - 0.121%
+     - RELEASE11_TOP_IR
      - 1.5%
    * - both levels
      - 0.19%
+     - RELEASE11_BOTH_IR
      - 3%
 
-Sign-off fed each net over the whole length of every strap. Fed only at its
-ends, a strap adds its own drop, which was not analysed. An estimate, from the
-kit's 0.0145 ohm per square on TopMetal2 (22.8 ohm a strap) and the top's
-234 mW shared evenly over the 38 ``VDD`` straps (5.7 mA each), is 16 mV at a
-strap's middle, 1.5% of 1.08 V. That alone fills the top's share, so the chip
-should feed the straps at more points than their ends where its floorplan
-allows.
+With the release 1.0 straps of 2.2 um fed at their ends, the sign-off's solver
+gives 2.60% on ``VDD`` and 2.18% on ``VSS`` at the top, so the straps were
+widened to 10 um (Specification, Budgets).
 
 Keep-outs and blockages
 -----------------------

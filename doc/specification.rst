@@ -628,6 +628,14 @@ Budgets
    * - static IR drop
      - 1.5% in a tile and 1.5% at the top
      - the drops of the two levels add, against 3% in all
+   * - top TopMetal2 straps
+     - 10 um wide, every 75.6 um for each net
+     - fed at both ends only, a strap of width W drops about I R / 8 at its
+       middle, with R = 0.0145 ohm x 3,458 um / W. The top's 234 mW at 1.2 V
+       is 195 mA a net over 38 straps, 5.1 mA each. The sign-off's solver on
+       the release 1.0 layout, fed so, gives 2.60, 1.29 and 1.05% on ``VDD``
+       at 2.2, 6 and 8 um, which fits 0.46% + 4.7% um / W. At 10 um that is
+       0.93%, leaving a third of the top's 1.5% for its other drops
 
 The link port figures are worst cases at the slow corner with our registers at
 the ends of the insertion range. The first full pass of the flat timing script
