@@ -14,7 +14,11 @@ ed6d01c: the sign-off runs of both levels and the project's own checks on them.
 The top's abstract, its timing models and the chip-level read-back come from
 ``make handoff``, rerun on the closing run's build after commit a3c5fe7, and
 the antenna result of the merged layout from ``make own-antenna-strict``,
-rerun the same way. Both reruns read the closing run's layouts unchanged.
+rerun the same way. The abstract's TopMetal2 corridor, the antenna areas of
+both abstracts, the plain SDC files with the link clock and their read-back
+come from a later rerun of ``make handoff`` on the same build with the current
+hand-off scripts, called the corridor rerun below. Every rerun read the closing
+run's layouts unchanged.
 Each table names the run that gave it. ``make handoff`` writes every view and
 report again from the current build, and the file named beside a figure is
 where it is read.
@@ -149,16 +153,40 @@ Clock
 
 The chip's clock block drives the ``clk`` root pin at the spine center. The
 pin is a 3 x 3 um square on TopMetal1, and the chip reaches it on TopMetal2 with
-a TopVia2 onto the pin. The top has no TopMetal2 shapes but its supply straps,
-and the abstract's TopMetal2 obstruction is those straps, so every gap between
-them is open. Over the pin the gap runs from y 1,417.08 to 1,452.68 um. One
-``VSS`` strap lies at the pin's own height (y 1,428.9 to 1,431.1 um), but it is
-cut over the arm between x 1,536.22 and 1,915.07 um. A chip wire can therefore
-run in from either edge in the gap just below that strap and turn up the pin's
-column onto the pin. The chip-level read-back of the hand-off rerun found such
-a route, at TopMetal2's minimum width, from the west and from the east edge in
-the row at y 1,418.04 um. The gaps over the block are for the clock route
-alone. The pin drives one sg13g2_buf_8.
+a TopVia2 onto the pin. The top has no TopMetal2 shapes but its supply straps.
+One ``VSS`` strap lies at the pin's own height, but it is cut over the arm
+between x 1,536.22 and 1,915.07 um, so a wire can run in along a row between
+straps and turn up or down the pin's column onto it.
+
+The abstract leaves exactly one such route open on TopMetal2, from the nearest
+die edge that admits one. It is 6 um wide, a 2 um wire with 2 um of spacing on
+either side (the kit's minimum width and spacing of TopMetal2), and clears
+every strap. Everywhere else TopMetal2 is obstructed, except the straps
+themselves and each strap's own band out to the die edge, where the chip joins
+it. ``flow/handoff/top_abstract.tcl`` reads the straps and the pin from the
+database, so the route follows the strap width that the layout has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root route (corridor rerun)
+     - Value
+   * - edge
+     - west
+   * - row, wire center
+     - y 1,425.90 um, below the cut ``VSS`` strap
+   * - opening
+     - x 0 to 1,732.92 um in the row (y 1,422.90 to 1,428.90 um), then
+       x 1,726.92 to 1,732.92 um up to y 1,431.84 um over the pin
+   * - length
+     - 1,732.86 um
+
+The chip-level read-back of the corridor rerun found this route and no other
+TopMetal2 opening outside the strap bands. With the straps widened to 10 um on
+the same center lines, the row below the cut strap narrows to 4.02 um. On a
+copy of the closing database with the straps widened that way, the script put
+the row at y 1,438.00 um, above the cut strap, and the read-back passed. The
+route is for the clock alone. The pin drives one sg13g2_buf_8.
 
 Our tree runs from the root pin through a shared trunk, the H-tree to one tap
 per tile and the tiles' own trees. The insertion to every flop and SRAM clock
@@ -191,7 +219,30 @@ The specification's window is 4.6 to 5.1 ns at slow. The link blocks are
 clocked from the same root and must have 5.1 ns of insertion at slow and our
 mean insertion scaled by the same ratio at other corners, which is 2.171 ns at
 fast (5.1 x 2.076 / 4.877). Flat timing takes the link blocks' clock at these
-values with 5% on either side. A link block whose clock lands later than that
+values with 5% on either side, and the hand-off ships it the same way, as a
+virtual clock ``link_clk`` in the functional SDC of each corner. The link ports
+are timed against it there, not against our own mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``link_clk`` source latency (corridor rerun)
+     - early (ns)
+     - late (ns)
+     - File
+   * - slow
+     - 4.845
+     - 5.355
+     - ``xbr_top/xbr_top_func_slow.sdc``
+   * - fast
+     - 2.062
+     - 2.279
+     - ``xbr_top/xbr_top_func_fast.sdc``
+
+The hand-off computes the fast figure from the two ``mean_insertion_ns`` files
+of flat timing and stops if it differs from the latency that the flat timing
+summary reports. No typical figure is given, because flat timing runs at slow
+and fast only. A link block whose clock lands later than that
 by more than the link output hold slack (0.424 ns at slow, 0.130 ns at fast),
 or earlier by more than the link input hold slack (0.633 ns, 0.217 ns), misses
 hold, and the link ports must then be timed again.
@@ -205,8 +256,9 @@ Port budgets
 ------------
 
 The tile is built against the port budgets of Constraints (section Port
-budgets), in ``flow/sdc/xbr_tile_func.sdc`` and ``xbr_tile_shift.sdc``, which
-the hand-off carries under ``budgets/``. Every budget counts from the mean
+budgets), in ``flow/sdc/xbr_tile_func.sdc`` and ``xbr_tile_shift.sdc``. The
+hand-off carries them under ``budgets/`` as plain commands, written as for the
+tile's views. Every budget counts from the mean
 clock arrival at the registers of its level. Flat timing across both levels
 then shows each budget held on the routed top:
 
@@ -474,9 +526,10 @@ Keep-outs and blockages
 -----------------------
 
 The abstract blocks Metal1 to Metal5 over the whole outline, TopMetal1 over
-all of it but the root pin, and on TopMetal2 the supply straps. The chip places
-no cell and routes no wire over the block, apart from the clock route to the
-root pin in a TopMetal2 gap. Pins are reached from outside the
+all of it but the root pin, and TopMetal2 over all of it but the root route
+and the supply straps with their bands to the die edge. The chip places no cell
+and routes no wire over the block, apart from the clock route to the root
+pin. Pins are reached from outside the
 outline, on Metal3 at the west and east edges and on Metal2 at the north and
 south edges. Any halo round the block is the chip's choice, since our port
 buffers stand inside the block's own 30 um strips.
@@ -518,9 +571,9 @@ where each file came from.
      - merged, with the tiles' and SRAMs' layouts
      - the tile's own
    * - LEF abstract
-     - written from the final top, open at the root pin and between the
-       TopMetal2 straps
-     - from ``make tile-views``
+     - written from the final top, open only at the root pin and its
+       TopMetal2 route, with antenna areas
+     - from ``make tile-views``, with antenna areas
    * - Liberty, slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
      - written from both levels flat, one corner a session
      - from ``make tile-views``, one corner a session
@@ -530,16 +583,53 @@ where each file came from.
    * - SPEF at each corner
      - from the sign-off run
      - from the sign-off run
-   * - SDC, ``func`` and ``shift``
-     - the committed SDC as read, in plain commands
-     - the committed SDC as read, in plain commands
+   * - SDC in plain commands
+     - ``func`` at slow and at fast, each with ``link_clk``, and ``shift``
+     - ``func`` and ``shift``
 
 The SDC files are written from the committed ones read on the final netlist,
 so every port budget names the register clock pin nearest the mean arrival
-and needs no script of ours. Read back on the same netlist and SPEF they time
-the design as the committed files do. The hand-off also carries the tile's
-budgets (``budgets/``), the flat timing reports at slow and fast in both modes
+and needs no script of ours. The top's functional files are written at their
+own corner, with that corner's views. Every SDC of the hand-off, the budgets
+included, is read back on the same netlist and SPEF, and must hold only
+comments and single SDC commands whose arguments are numbers, options, names
+and object queries, and time the design as the committed file does. The
+read-back stops on a variable, an expression or a sourced script. In the
+corridor rerun all seven files passed (``read_back/sdc.txt``). The hand-off
+also carries the flat timing reports at slow and fast in both modes
 (``flat_timing/``) and the H-tree script (``htree/``).
+
+Every signal pin of both abstracts carries the antenna areas of its net inside
+the block, written by ``flow/handoff/antenna_lef.py`` from the block's database
+and the cells' LEF. ANTENNAGATEAREA is the sum of the gate areas on the net,
+and ANTENNADIFFAREA the sum of the diffusion, the driver's and that of any
+antenna diode (the kit's rules count diffusion from 0.16 um2). A top pin on a
+tile pin takes the tile's areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins with antenna areas (corridor rerun)
+     - ``xbr_top``
+     - ``xbr_tile``
+   * - inputs with gate area
+     - 624 of 648
+     - 333 of 333
+   * - inputs with diode diffusion
+     - 5
+     - 6
+   * - outputs with diffusion
+     - 589 of 589
+     - 341 of 341
+
+The 24 top inputs without gate area are read by no cell. The chip-level
+read-back draws two Metal3 wires in the margin beside the block and runs
+``check_antennas`` on them. Each wire holds twice the metal area that the
+cumulative ratio of 200 allows on its input's gate alone. In the corridor
+rerun, 361.4 um on ``link0_rx_data[1]`` alone (0.1807 um2 of gate) gave one
+violation, and the same length joining ``link0_rx_data[0]`` to
+``link0_tx_data[0]`` gave one violation without the output and none with its
+0.7086 um2 of diffusion.
 
 H-tree
 ------
@@ -577,11 +667,13 @@ Not checked
   fast-corner figures on SRAM pins are estimates.
 * IR drop with the straps fed at their ends only, and electromigration at the
   chip's joints, were not analysed.
-* The abstracts carry no antenna data, and the input pins drive buffer gates
-  inside the block, so the chip must check antennas on its nets to our pins in
-  the merged layout. Inside the block, the kit's antenna deck in its stricter
-  form found no marker in the merged top GDS (``make own-antenna-strict``,
-  rerun on the closing run's build after commit a3c5fe7).
+* The abstracts carry gate and diffusion areas but no ANTENNAPARTIALMETALAREA,
+  so the chip's check does not count our metal on a net that crosses the
+  edge, and the merged layout should still be checked. Inside the block, the
+  kit's antenna deck in its stricter form found no marker in the merged top
+  GDS (``make own-antenna-strict``, rerun on the closing run's build after
+  commit a3c5fe7).
+* No ``link_clk`` figure is shipped for the typical corner.
 * Density, and DRC of the block inside the chip, were not checked.
 * The typical models were written and not read back, and the clock route to
   the root pin was checked by geometry, not routed.

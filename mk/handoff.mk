@@ -6,6 +6,7 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_TILE_VIEWS ?= $(BUILD)/tile/results/ihp-sg13g2/xbr_tile/base
 HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/xbr_tile
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/xbr_top
+HANDOFF_TILE_DB ?= $(HANDOFF_TILE_SIGNOFF)/layout/final.odb
 HANDOFF_TOP_DB ?= $(HANDOFF_TOP_SIGNOFF)/layout/final.odb
 HANDOFF_TOP_GDS ?= $(BUILD)/top/final.gds
 HANDOFF_TOP_FLOORPLAN ?= $(BUILD)/top/floorplan.tcl
@@ -27,6 +28,7 @@ HANDOFF_SRAM_PVT_fast := fast_1p32V_m55C
 HANDOFF_TIMEOUT ?= 3600
 HANDOFF_OPENROAD = timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
 HANDOFF_STA = timeout $(HANDOFF_TIMEOUT) sta -no_init -no_splash -threads 4 -exit
+HANDOFF_OPENROAD_PYTHON = timeout $(HANDOFF_TIMEOUT) openroad -python -no_init -no_splash -threads 4 -exit
 
 # Copies $(1) to $(2) under the hand-off folder and records where it came from.
 handoff_copy = cp $(1) $(HANDOFF)/$(2) && echo "$(2) <- $(1)" >> $(HANDOFF)/SOURCES
@@ -60,7 +62,10 @@ handoff:
 
 # TILE
 handoff-tile:
-	$(call handoff_copy,$(HANDOFF_TILE_VIEWS)/xbr_tile.lef,xbr_tile/xbr_tile.lef)
+	HANDOFF_DB=$(HANDOFF_TILE_DB) HANDOFF_LEF=$(HANDOFF_TILE_VIEWS)/xbr_tile.lef HANDOFF_OUT=$(HANDOFF)/xbr_tile/xbr_tile.lef \
+		$(HANDOFF_OPENROAD_PYTHON) flow/handoff/antenna_lef.py > $(HANDOFF)/logs/xbr_tile_antenna.log 2>&1 \
+		|| { tail -n 5 $(HANDOFF)/logs/xbr_tile_antenna.log; exit 1; }
+	echo "xbr_tile/xbr_tile.lef <- $(HANDOFF_TILE_VIEWS)/xbr_tile.lef with antenna areas from $(HANDOFF_TILE_DB), written by flow/handoff/antenna_lef.py" >> $(HANDOFF)/SOURCES
 	$(foreach corner,$(HANDOFF_CORNERS), \
 		$(call handoff_copy,$(HANDOFF_TILE_VIEWS)/xbr_tile_$(corner).lib,xbr_tile/xbr_tile_$(corner).lib) && \
 		$(call handoff_copy,$(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_PVT_$(corner)).spef,xbr_tile/xbr_tile_$(corner).spef) &&) true
@@ -72,12 +77,27 @@ handoff-tile:
 
 # TOP
 # The abstract is written from the final top, and each corner's timing model from both levels flat,
-# one session each.
+# one session each. The abstract gets its pins' antenna areas from the top's database and from the
+# tile's abstract, written first, since the top's pins on tile pins take the tile's areas.
+
+# The top's functional SDC at corner $(1) in plain commands, with the link blocks' clock at that
+# corner from the flat timing session's mean insertion, then read back against the committed one.
+handoff_link_sdc = HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(1)) $(HANDOFF)/xbr_tile/xbr_tile_$(1).lib" \
+	HANDOFF_NETLIST=$(HANDOFF)/xbr_top/xbr_top.v HANDOFF_DESIGN=xbr_top HANDOFF_SPEF=$(HANDOFF)/xbr_top/xbr_top_$(1).spef \
+	HANDOFF_SDC=flow/sdc/xbr_top_func.sdc HANDOFF_OUT=$(HANDOFF)/xbr_top/xbr_top_func_$(1).sdc \
+	HANDOFF_FIGURES=$(HANDOFF)/logs/xbr_top_func_$(1)_sdc.figures \
+	HANDOFF_SLOW_INSERTION=$(HANDOFF_OWN)/flat_timing/slow_func/mean_insertion_ns \
+	HANDOFF_INSERTION=$(HANDOFF_OWN)/flat_timing/$(1)_func/mean_insertion_ns \
+	HANDOFF_FLAT_SUMMARY=$(HANDOFF_OWN)/flat_timing/$(1)_func/summary.txt
+
 handoff-top:
 	$(call handoff_copy,$(HANDOFF_TOP_GDS),xbr_top/xbr_top.gds)
-	HANDOFF_TOP_DB=$(HANDOFF_TOP_DB) HANDOFF_OUT=$(HANDOFF)/xbr_top $(HANDOFF_OPENROAD) flow/handoff/top_abstract.tcl \
-		> $(HANDOFF)/logs/xbr_top_abstract.log 2>&1
-	echo "xbr_top/xbr_top.lef <- $(HANDOFF_TOP_DB), written by flow/handoff/top_abstract.tcl" >> $(HANDOFF)/SOURCES
+	HANDOFF_TOP_DB=$(HANDOFF_TOP_DB) HANDOFF_OUT=$(HANDOFF)/logs $(HANDOFF_OPENROAD) flow/handoff/top_abstract.tcl \
+		> $(HANDOFF)/logs/xbr_top_abstract.log 2>&1 || { tail -n 5 $(HANDOFF)/logs/xbr_top_abstract.log; exit 1; }
+	HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_LEF=$(HANDOFF)/logs/xbr_top.lef HANDOFF_BLOCK_LEFS=$(HANDOFF)/xbr_tile/xbr_tile.lef \
+		HANDOFF_OUT=$(HANDOFF)/xbr_top/xbr_top.lef $(HANDOFF_OPENROAD_PYTHON) flow/handoff/antenna_lef.py \
+		> $(HANDOFF)/logs/xbr_top_antenna.log 2>&1 || { tail -n 5 $(HANDOFF)/logs/xbr_top_antenna.log; exit 1; }
+	echo "xbr_top/xbr_top.lef <- $(HANDOFF_TOP_DB), written by flow/handoff/top_abstract.tcl and flow/handoff/antenna_lef.py" >> $(HANDOFF)/SOURCES
 	$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/layout/final.v,xbr_top/xbr_top.v)
 	$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v,xbr_top/xbr_top.pg.v)
 	$(foreach corner,$(HANDOFF_CORNERS), \
@@ -91,16 +111,30 @@ handoff-top:
 		$(HANDOFF_STA) flow/handoff/top_model.tcl > $(HANDOFF)/logs/xbr_top_model_$(corner).log 2>&1 && \
 		echo "xbr_top/xbr_top_$(corner).lib <- both levels' netlists and SPEF, written by flow/handoff/top_model.tcl" \
 		>> $(HANDOFF)/SOURCES &&) true
-	$(foreach mode,func shift,$(call handoff_sdc,xbr_top,$(mode),$(HANDOFF)/xbr_top/xbr_top.v,\
-		$(call HANDOFF_CELLS,slow) $(HANDOFF)/xbr_tile/xbr_tile_slow.lib) &&) true
+	$(foreach corner,slow fast, \
+		$(call handoff_link_sdc,$(corner)) $(HANDOFF_STA) flow/handoff/resolve_sdc.tcl \
+		> $(HANDOFF)/logs/xbr_top_func_$(corner)_sdc.log 2>&1 && \
+		$(call handoff_link_sdc,$(corner)) HANDOFF_RESOLVED=$(HANDOFF)/xbr_top/xbr_top_func_$(corner).sdc \
+		$(HANDOFF_STA) flow/handoff/resolve_sdc.tcl > $(HANDOFF)/read_back/xbr_top_func_$(corner)_sdc.log 2>&1 && \
+		grep -h "^PASS" $(HANDOFF)/read_back/xbr_top_func_$(corner)_sdc.log | tee -a $(HANDOFF)/read_back/sdc.txt && \
+		echo "xbr_top/xbr_top_func_$(corner).sdc <- flow/sdc/xbr_top_func.sdc with link_clk at $(corner), written by flow/handoff/resolve_sdc.tcl" \
+		>> $(HANDOFF)/SOURCES &&) true
+	$(call handoff_sdc,xbr_top,shift,$(HANDOFF)/xbr_top/xbr_top.v,$(call HANDOFF_CELLS,slow) $(HANDOFF)/xbr_tile/xbr_tile_slow.lib)
 
 # BUDGETS AND CLOCK TREE
-# The tile's port budgets are the SDC that it is built with. The flat figures across each
-# interface come from the flat timing sessions, and the H-tree scripts come with the procedure
-# they source and the floorplan data that they read.
+# The tile's port budgets are the SDC that it is built with, shipped as the plain files of the
+# tile's views and read back again from here. The flat figures across each interface come from
+# the flat timing sessions, and the H-tree scripts come with the procedure they source and the
+# floorplan data that they read.
 handoff-budgets:
-	$(call handoff_copy,flow/sdc/xbr_tile_func.sdc,budgets/xbr_tile_func.sdc)
-	$(call handoff_copy,flow/sdc/xbr_tile_shift.sdc,budgets/xbr_tile_shift.sdc)
+	$(foreach mode,func shift, \
+		$(call handoff_copy,$(HANDOFF)/xbr_tile/xbr_tile_$(mode).sdc,budgets/xbr_tile_$(mode).sdc) && \
+		HANDOFF_LIBERTY="$(call HANDOFF_CELLS,slow) $(HANDOFF_SRAM)_$(HANDOFF_SRAM_PVT_slow).lib" \
+		HANDOFF_NETLIST=$(HANDOFF)/xbr_tile/xbr_tile.v HANDOFF_DESIGN=xbr_tile HANDOFF_SPEF=$(HANDOFF)/xbr_tile/xbr_tile_slow.spef \
+		HANDOFF_RESOLVED=$(HANDOFF)/budgets/xbr_tile_$(mode).sdc HANDOFF_OUT=$(HANDOFF)/budgets/xbr_tile_$(mode).sdc \
+		HANDOFF_FIGURES=$(HANDOFF)/logs/xbr_tile_$(mode)_sdc.figures \
+		$(HANDOFF_STA) flow/handoff/resolve_sdc.tcl > $(HANDOFF)/read_back/budgets_xbr_tile_$(mode)_sdc.log 2>&1 && \
+		grep -h "^PASS" $(HANDOFF)/read_back/budgets_xbr_tile_$(mode)_sdc.log | tee -a $(HANDOFF)/read_back/sdc.txt &&) true
 	for session in slow_func fast_func slow_shift fast_shift; do \
 		summary=$(HANDOFF_OWN)/flat_timing/$$session/summary.txt; \
 		grep -q "^interface " $$summary || { echo "no interface table in $$summary"; exit 1; }; \
@@ -144,8 +178,7 @@ handoff-read-back:
 		HANDOFF_LEFS="$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF)/xbr_top/xbr_top.lef" \
 		HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(corner)) $(HANDOFF)/xbr_top/xbr_top_$(corner).lib" \
 		HANDOFF_CHIP=flow/handoff/chip.v HANDOFF_CHIP_SDC=flow/handoff/chip.sdc HANDOFF_UNTIMED="$(HANDOFF_UNTIMED)" \
-		HANDOFF_SLOW_INSERTION=$(HANDOFF)/flat_timing/slow_func/mean_insertion_ns \
-		HANDOFF_INSERTION=$(HANDOFF)/flat_timing/$(corner)_func/mean_insertion_ns \
+		HANDOFF_LINK_SDC=$(HANDOFF)/xbr_top/xbr_top_func_$(corner).sdc \
 		$(HANDOFF_OPENROAD) flow/handoff/read_back.tcl > $(HANDOFF)/logs/read_back_$(corner).log 2>&1 \
 		|| { tail -n 30 $(HANDOFF)/logs/read_back_$(corner).log; exit 1; }; \
 		cat $(HANDOFF)/read_back/$(corner)/summary.txt;) true
@@ -153,6 +186,12 @@ handoff-read-back:
 		-rd tile_gds=$(HANDOFF)/xbr_tile/xbr_tile.gds -rd tile_lef=$(HANDOFF)/xbr_tile/xbr_tile.lef \
 		-rd top_gds=$(HANDOFF)/xbr_top/xbr_top.gds -rd top_lef=$(HANDOFF)/xbr_top/xbr_top.lef \
 		-rd out=$(HANDOFF)/read_back/gds.txt
+	for sdc in $(HANDOFF)/xbr_tile/*.sdc $(HANDOFF)/xbr_top/*.sdc $(HANDOFF)/budgets/*.sdc; do \
+		name=$$(basename $$(dirname $$sdc))/$$(basename $$sdc); \
+		grep -q "^PASS $$name read back, plain commands" $(HANDOFF)/read_back/sdc.txt \
+			|| { echo "FAIL $$name was not read back"; exit 1; }; \
+	done
+	echo "PASS every SDC of the hand-off read back in plain commands" | tee -a $(HANDOFF)/read_back/sdc.txt
 
 # BAD INPUTS
 handoff-cases:

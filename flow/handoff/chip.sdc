@@ -4,14 +4,7 @@ create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 set_propagated_clock [get_clocks {clk pclk}]
-
-# LINK BLOCKS
-# Their registers are clocked from the same root, with their own insertion and 5% either way.
-create_clock -name link_clk -period 8.51
-set_clock_latency -source -early [expr {0.95 * $::env(HANDOFF_LINK_LATENCY_NS)}] [get_clocks link_clk]
-set_clock_latency -source -late [expr {1.05 * $::env(HANDOFF_LINK_LATENCY_NS)}] [get_clocks link_clk]
-set_clock_uncertainty -setup 0.25 [get_clocks link_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks link_clk]
+# link_clk, the link blocks' clock, is read ahead of this file from the hand-off SDC of the corner.
 
 # TEST CONTROLS
 # functional mode

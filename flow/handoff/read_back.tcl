@@ -148,69 +148,91 @@ verdict [expr {[llength $root] == 1 && [[$root_box getTechLayer] getName] eq "To
   [format "clk root pin on %s at %.2f, %.2f um" [[$root_box getTechLayer] getName] \
      [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $lef_dbu}] \
      [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $lef_dbu}]]
-# A chip wire of TopMetal2's minimum width, run from an edge to the pin's column and then along
-# the column onto the pin, must meet no TopMetal2 obstruction. Rows near the pin are tried every
-# 0.2 um.
-set covered {}
+# A chip wire of TopMetal2's minimum width, with the layer's spacing on both sides (both from the
+# technology LEF), must run from one edge onto the pin without meeting a TopMetal2 obstruction or
+# supply pin. Elsewhere TopMetal2 must be closed, except in the supply pins' own bands.
+source [file join [file dirname [info script]] open_area.tcl]
+set covered 0
 set metal2 {}
+set supply_bands {}
 foreach box [$master getObstructions] {
   set layer [[$box getTechLayer] getName]
-  if {$layer eq "TopMetal1" && [$box yMin] < [$root_box yMax] && [$box yMax] > [$root_box yMin] &&
-      [$box xMin] < [$root_box xMax] && [$box xMax] > [$root_box xMin]} {
-    lappend covered $layer
+  if {$layer eq "TopMetal1" && [boxes_overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      [list [$root_box xMin] [$root_box yMin] [$root_box xMax] [$root_box yMax]]]} {
+    incr covered
   }
   if {$layer eq "TopMetal2"} {
     lappend metal2 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-proc metal2_free {boxes x1 y1 x2 y2} {
-  foreach box $boxes {
-    lassign $box bx1 by1 bx2 by2
-    if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
-      return 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getName] eq "clk"} continue
+  foreach box [shapes $mterm] {
+    if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+      lappend metal2 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend supply_bands [list 0 [$box yMin] [$master getWidth] [$box yMax]]
     }
   }
-  return 1
 }
-set half_width [expr {round(0.82 * $lef_dbu)}]
-set step [expr {round(0.2 * $lef_dbu)}]
-set pin_x1 [$root_box xMin]
-set pin_x2 [$root_box xMax]
-set pin_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
-set open_edges {}
-foreach side {west east} {
-  for {set y [expr {$pin_y - round(60 * $lef_dbu)}]} {$y <= $pin_y + round(60 * $lef_dbu)} {incr y $step} {
-    set row [expr {$side eq "west" ? [list 0 [expr {$y - $half_width}] $pin_x2 [expr {$y + $half_width}]] \
-                   : [list $pin_x1 [expr {$y - $half_width}] [$master getWidth] [expr {$y + $half_width}]]}]
-    set column [list $pin_x1 [expr {min($y, $pin_y) - $half_width}] $pin_x2 [expr {max($y, $pin_y) + $half_width}]]
-    if {[metal2_free $metal2 {*}$row] && [metal2_free $metal2 {*}$column]} {
-      lappend open_edges [format "%s (row at %.2f um)" $side [expr {$y / double($lef_dbu)}]]
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+set wire_width [$top_metal2 getWidth]
+set wire_spacing [$top_metal2 getSpacing]
+set route [root_route [list 0 0 [$master getWidth] [$master getHeight]] \
+  [expr {([$root_box xMin] + [$root_box xMax]) / 2}] [expr {([$root_box yMin] + [$root_box yMax]) / 2}] \
+  $wire_width $wire_spacing $metal2]
+verdict [expr {!$covered && $route ne ""}] [expr {$covered || $route eq "" \
+  ? [format "clk root pin closed in: TopMetal1 over it %d times, no TopMetal2 route of %.2f um with %.2f um spacing" \
+      $covered [expr {$wire_width / double($lef_dbu)}] [expr {$wire_spacing / double($lef_dbu)}]] \
+  : [format "clk root pin reachable on TopMetal2 from the %s edge (row at %.2f um, %.2f um wire, %.2f um spacing)" \
+      [lindex $route 0] [expr {[lindex $route 1] / double($lef_dbu)}] [expr {$wire_width / double($lef_dbu)}] \
+      [expr {$wire_spacing / double($lef_dbu)}]]}]
+
+set stray {}
+foreach box [open_boxes [list 0 0 [$master getWidth] [$master getHeight]] $metal2] {
+  if {$route ne "" && ![box_free $box [lindex $route 3]]} continue
+  set inside_band 0
+  foreach band $supply_bands {
+    if {[lindex $box 1] >= [lindex $band 1] && [lindex $box 3] <= [lindex $band 3]} {
+      set inside_band 1
       break
     }
   }
+  if {!$inside_band} {
+    lappend stray [format "%.2f,%.2f-%.2f,%.2f" {*}[lmap value $box {expr {$value / double($lef_dbu)}}]]
+  }
 }
-verdict [expr {![llength $covered] && [llength $open_edges]}] [expr {[llength $covered] || ![llength $open_edges] \
-  ? "clk root pin closed in: TopMetal1 over it [llength $covered] times, TopMetal2 open to [llength $open_edges] edges" \
-  : "clk root pin reachable on TopMetal2 from the [join $open_edges { and }] edge"}]
+verdict [expr {![llength $stray]}] "[llength $stray] TopMetal2 openings outside the root corridor and the supply bands [lrange $stray 0 2]"
 
 # CHIP CONSTRAINTS
-# The chip's own constraints, with the link blocks' clock at 5.1 ns at slow and scaled by our mean
-# insertion at other corners, as in flat timing (from its mean_insertion_ns files).
-set link_insertion 5.1                     ;# ns, the link blocks' clock at the slow corner
-set means {}
-foreach name {HANDOFF_SLOW_INSERTION HANDOFF_INSERTION} {
-  set file [open [input_file [setting $name]]]
-  set mean [string trim [read $file]]
-  close $file
-  if {![string is double -strict $mean] || $mean <= 0} {
-    error "unparsed mean insertion '$mean' in [setting $name]"
+# The link blocks' clock is read from the hand-off's functional SDC of this corner, its link_clk
+# lines as shipped, and the chip's own constraints time the link ports against it.
+set link_sdc [input_file [setting HANDOFF_LINK_SDC]]
+set file [open $link_sdc]
+set link_lines {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^create_clock -name link_clk } $line] || [regexp {^set_clock_uncertainty .* link_clk$} $line] ||
+      [regexp {^set_clock_latency .*\[get_clocks \{link_clk\}\]$} $line]} {
+    lappend link_lines $line
   }
-  lappend means $mean
 }
-set ::env(HANDOFF_LINK_LATENCY_NS) [expr {$link_insertion * [lindex $means 1] / [lindex $means 0]}]
+close $file
+set link_latency {}
+foreach side {early late} {
+  set found [lsearch -inline -regexp $link_lines "^set_clock_latency -source -$side "]
+  if {![regexp {^set_clock_latency -source -\S+ ([0-9.]+) } $found -> value]} {
+    error "missing input: no $side source latency of link_clk in $link_sdc"
+  }
+  lappend link_latency $value
+}
+set file [open $out/link_clk.sdc w]
+puts $file [join $link_lines "\n"]
+close $file
+read_sdc $out/link_clk.sdc
+if {![llength [get_clocks -quiet link_clk]]} {
+  error "missing input: no link_clk clock in $link_sdc"
+}
 read_sdc [input_file [setting HANDOFF_CHIP_SDC]]
-lappend lines [format "link blocks' clock at %.3f ns, our mean insertion %.3f ns in flat timing" \
-  $::env(HANDOFF_LINK_LATENCY_NS) [lindex $means 1]]
+lappend lines [format "link blocks' clock from %s: source latency %.3f to %.3f ns" [file tail $link_sdc] {*}$link_latency]
 
 sta::redirect_string_begin
 report_clock_latency -include_internal_latency -clocks [get_clocks -quiet {clk pclk}] -digits 3
@@ -342,6 +364,11 @@ foreach port [all_outputs] {
   }
 }
 verdict [expr {![llength $left]}] "[llength $left] chip ports in no group [lrange $left 0 4]"
+
+# ANTENNA DATA
+# The abstract's antenna areas, as the chip's own antenna check reads them. This rewires two pins of
+# u_core, so it comes after every timing check.
+source [file join [file dirname [info script]] antenna_check.tcl]
 
 # SUMMARY
 set summary [open $out/summary.txt w]

@@ -12,13 +12,15 @@ proc rect {box} {
 }
 
 # CLOCK ROOT ACCESS
-# The chip reaches the root pin from TopMetal2, through the gaps between the supply straps.
-# TopMetal1 stays blocked except the pin itself. On TopMetal2 the straps are the only shapes, so
-# they are the obstruction, and every gap between them stays open. The bloated abstract would
-# block both layers whole and leave the root pin unreachable. A strap over the pin itself stops
-# the abstract, since the chip could then not land on it.
+# The chip reaches the root pin on TopMetal2 through one corridor from the nearest die edge, with
+# a TopVia2 onto the pin. TopMetal2 is obstructed everywhere else except the supply straps, which
+# are pins, and each strap's band out to the die edge, where the chip joins it. The corridor is a
+# wire of the layer's minimum width with its spacing on both sides, clear of every strap. TopMetal1
+# stays blocked except the pin itself.
+source [file join [file dirname [info script]] open_area.tcl]
 set die [$block getDieArea]
-lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_left die_bottom die_right die_top
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+lassign $die_box die_left die_bottom die_right die_top
 set root_pins [[$block findBTerm clk] getBPins]
 if {[llength $root_pins] != 1 || [llength [[lindex $root_pins 0] getBoxes]] != 1} {
   error "abstract: clk has no single root pin shape"
@@ -27,30 +29,60 @@ set root [lindex [[lindex $root_pins 0] getBoxes] 0]
 if {[[$root getTechLayer] getName] ne "TopMetal1"} {
   error "abstract: the root pin is on [[$root getTechLayer] getName], not TopMetal1"
 }
-set top_metal2 "    LAYER TopMetal2 ;\n"
-set straps 0
-set gap_bottom $die_bottom
-set gap_top $die_top
-foreach name {VDD VSS} {
-  foreach bpin [[$block findBTerm $name] getBPins] {
+
+set straps {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
-      append top_metal2 [rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-      incr straps
-      if {[$box xMax] <= [$root xMin] || [$box xMin] >= [$root xMax]} continue
-      if {[$box yMax] <= [$root yMin]} {
-        set gap_bottom [expr {max($gap_bottom, [$box yMax])}]
-      } elseif {[$box yMin] >= [$root yMax]} {
-        set gap_top [expr {min($gap_top, [$box yMin])}]
-      } else {
-        error "abstract: the $name strap at [microns [$box yMin]] um covers the root pin"
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
 }
-if {$straps == 0} {
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set straps [lsort -unique $straps]
+if {![llength $straps]} {
   error "abstract: no TopMetal2 supply strap in the top"
 }
+
+set top_metal2_layer [[ord::get_db_tech] findLayer TopMetal2]
+set wire_width [$top_metal2_layer getWidth]
+set wire_spacing [$top_metal2_layer getSpacing]
+set route [root_route $die_box [expr {([$root xMin] + [$root xMax]) / 2}] [expr {([$root yMin] + [$root yMax]) / 2}] \
+  $wire_width $wire_spacing $straps]
+if {$route eq ""} {
+  error "abstract: no TopMetal2 corridor of [microns $wire_width] um with [microns $wire_spacing] um spacing reaches the root pin"
+}
+lassign $route edge row length corridor
+
+# A strap's band stays open out to an edge only where no other TopMetal2 shape lies on the way.
+set openings $corridor
+foreach strap $straps {
+  lassign $strap x1 y1 x2 y2
+  set opening $strap
+  if {[box_free [list $die_left $y1 $x1 $y2] $straps]} {
+    lset opening 0 $die_left
+  }
+  if {[box_free [list $x2 $y1 $die_right $y2] $straps]} {
+    lset opening 2 $die_right
+  }
+  lappend openings $opening
+}
+set top_metal2 "    LAYER TopMetal2 ;\n"
+set obstructions [open_boxes $die_box $openings]
+foreach box $obstructions {
+  append top_metal2 [rect $box]
+}
+
 set top_metal1 "    LAYER TopMetal1 ;\n"
 foreach box [list \
   [list $die_left $die_bottom $die_right [$root yMin]] \
@@ -72,5 +104,5 @@ foreach {layer shapes} [list TopMetal1 $top_metal1 TopMetal2 $top_metal2] {
 set lef [open $lef_file w]
 puts -nonewline $lef $text
 close $lef
-puts [format "abstract: %d TopMetal2 straps as the obstruction; over the root pin TopMetal2 is free from %s to %s um" \
-  $straps [microns $gap_bottom] [microns $gap_top]]
+puts [format "abstract: TopMetal2 corridor from the %s edge, row at %s um, %s um long, %s um wide; %d straps, %d obstruction boxes" \
+  $edge [microns $row] [microns $length] [microns [expr {$wire_width + 2 * $wire_spacing}]] [llength $straps] [llength $obstructions]]
