@@ -2,12 +2,13 @@ Own checks
 ==========
 
 The ``signoff`` command judges the tile and the top one level at a time. Flat
-timing across the tile boundary, the insertion and tap spread of the H-tree,
-the share of hold buffers, the placement of the tiles around the spine, the
-IR drop of both levels together, the two simulations of the top and antennas
-on nets that cross into a tile are outside what it measures. We check these with short scripts of our own in
-``signoff/own``, each behind a make target that reads the final files of both
-levels.
+timing across the tile boundary (with slew, capacitance and fanout of the nets
+that cross it), the insertion and tap spread of the H-tree, the share of hold
+buffers, the placement of the tiles around the spine, the IR drop of both
+levels together, the two simulations of the top, antennas on nets that cross
+into a tile and the layer density of the merged layout are outside what it
+measures. We check these with short scripts of our own in ``signoff/own``,
+each behind a make target that reads the final files of both levels.
 
 Every script prints one PASS or FAIL line per target. A missing file, tool or
 report section, a line that cannot be parsed, a crash or a time-out ends the
@@ -27,12 +28,14 @@ Targets
    * - ``own-flat-timing``
      - no negative setup or hold slack, in ``func`` and ``shift``, at slow
        and fast; link outputs and inputs timed for hold against the link
-       blocks' clock
+       blocks' clock; no pin over its slew, capacitance or fanout limit; every
+       link port passing for link insertion of 5.1 ns at slow and of 2.193 to
+       2.550 ns at fast
      - ``flat_timing.tcl``
      - both levels' ``layout/final.v`` and ``parasitics/CORNER.spef`` from
-       their sign-off runs, ``xbr_top_func.sdc``, ``xbr_top_shift.sdc``
-     - slew, capacitance, fanout and pulse width, which each level's sign-off
-       judges
+       their sign-off runs, ``xbr_top_func.sdc``, ``xbr_top_shift.sdc``,
+       ``xbr_top.limits.toml``, ``xbr_tile.limits.toml``
+     - pulse width, which each level's sign-off judges
    * - ``own-clock-insertion``
      - every flop and SRAM clock pin on ``clk`` between 4.6 and 5.1 ns at
        slow and at most 5.1 ns at fast; skew at most 0.8 ns with the 5%
@@ -85,8 +88,14 @@ Targets
      - the merged top GDS, ``build/top/final.gds`` (``OWN_TOP_GDS``), and the
        kit's ``antenna.drc``
      - the chip's nets into our pins
+   * - ``own-density``
+     - no window of Activ or Metal1 to Metal5 and no layer as a whole over
+       the kit's maximum density
+     - ``density.py``
+     - the merged top GDS (``OWN_TOP_GDS``) and the kit's ``density.drc``
+     - the minima, which the chip's fill must meet
 
-``make own-checks`` runs all nine and fails if any fails. Every input but the
+``make own-checks`` runs all ten and fails if any fails. Every input but the
 merged GDS is read from the two folders that sign-off writes,
 ``build/signoff/xbr_tile`` (``OWN_TILE_SIGNOFF``) and ``build/signoff/xbr_top``
 (``OWN_TOP_SIGNOFF``), so on the final data the target needs no variables.
@@ -94,8 +103,9 @@ Single files can still be given (for example ``OWN_TILE_NETLIST`` or
 ``OWN_TOP_DB``), and the reports go to ``build/own`` (``OWN_OUT``). The timing
 sessions use two threads each, and at most three run at once. The scan shift
 simulation and the antenna deck, which takes about 14 minutes on the merged
-top, run beside the other checks. ``make own-four-state`` takes about a second
-and can run in CI.
+top with two threads, run beside the other checks. The density check runs the
+kit's deck on one core and its own window figures on another. ``make
+own-four-state`` takes about a second and can run in CI.
 ``make own-scan-shift-tile`` shifts the two chains of the placed tile, which
 needs no final netlist.
 
@@ -174,6 +184,35 @@ insertion.
   not see it. No other signal net may have a wire or via on TopMetal1, except
   the router's via stack inside the ``clk`` root pin.
 
+Flat timing also holds every pin of the flat design to its slew, capacitance
+and fanout limits. These are the Liberty's (each pin's ``max_transition`` and
+``max_capacitance``, and the cell library's ``default_max_fanout`` of 8) and,
+where a level's limits file sets them, ``max_slew_ns`` and ``max_fanout``. The
+tighter of the two levels is put on the whole design, and a tighter Liberty
+limit still binds. A net that crosses the tile edge is judged here with its
+loads on both sides, which neither level's sign-off sees.
+
+* OpenSTA counts an antenna diode as fanout. The diodes on each net are taken
+  off its driver's count, and their pin capacitance stays in the load.
+* The verdict line gives the number of pins over and the worst pin, and
+  ``electrical.rpt`` lists every pin over.
+
+Each functional session then gives the range of link insertion over which
+every link port passes. The link clock has 0.95 and 1.05 times the insertion L
+as its early and late latency, so the worst slack of each link group is linear
+in L. Output setup and input hold gain 0.95 ns for each ns of L, and input
+setup and output hold lose 1.05 ns. From the four worst slacks at the session's
+latency L0, the range runs from the larger of L0 - s(input hold) / 0.95 and
+L0 - s(output setup) / 0.95 to the smaller of L0 + s(input setup) / 1.05 and
+L0 + s(output hold) / 1.05. The session times both ends of the range again, and
+the worst of the four slacks must be within 2 ps of zero there.
+
+* ``summary.txt`` gives the four bounds and the range, in ns and as a share of
+  the slow 5.1 ns (line ``link_window``).
+* At slow the range must contain 5.1 ns.
+* At fast it must cover 0.43 to 0.50 of 5.1 ns (2.193 to 2.550 ns), where the
+  link blocks' tree may land at that corner.
+
 The four-state simulation runs the RTL in Icarus with the kit's SRAM model and
 the kit's model of ``sg13g2_slgcp_1``. Both resets are held for the minimum
 length of the two together (24 ``clk`` and 10 ``pclk`` cycles). After release
@@ -209,6 +248,32 @@ with its rule, cell, ratio and polygon. The tool notes let a ratio up to 220
 stand, and we do not use that allowance. A deck that the edits no longer
 change, a KLayout failure or a missing report also fails.
 
+The density check reads the merged top GDS. Its verdict comes from the kit's
+``density.drc`` in KLayout, with the kit's rule values (the technology's file
+over the defaults, as the kit's ``run_drc.py`` takes them) changed in a copy,
+``density/run_rules.json`` under ``OWN_OUT``:
+
+* Every global minimum is set to 100%, so that the deck writes each layer's
+  global density.
+* Every window minimum is set to 0%. A window under its minimum does not fail
+  here, and the deck takes about 15 s to write each window marker on the full
+  top.
+
+Every maximum stays the kit's, and any marker of a maximum rule fails the
+check, as does a marker of the deck's slit rule for metal plates wider than
+35 um. Beside the deck, the script measures every window of Activ and Metal1
+to Metal5 itself, as the deck places them: 800 um squares at a 400 um step from
+the lower left corner of the layout's boundary (``prBoundary``, else its
+extent), with one more row and column against the top and right edges. A layer
+counts its drawn, mask and filler shapes, less its slits. A window that this
+measurement puts over a maximum fails too.
+
+``summary.txt`` gives for each layer the number of windows, the lowest and
+highest window density, the global density and the kit's limits, then the
+windows and layers under a minimum, which the chip's fill must bring up. A
+KLayout failure, a missing report, a marker that cannot be parsed, a rule that
+the script does not know or a layer without figures fails the check.
+
 Bad inputs
 ----------
 
@@ -227,9 +292,21 @@ each layout and simulation script on a missing file.
      - ``flat_timing.tcl``, ``clock_insertion.tcl``, ``tap_spread.tcl``
      - link output hold (-4.80 ns at slow), insertion 0.05 ns below 4.6 ns,
        tap spread 256 ps
+   * - ``flat_small``, link ports
+     - ``flat_timing.tcl``
+     - link insertion range 0.061 to 0.527 ns at slow, without 5.1 ns
    * - ``flat_small`` without the top's SPEF
      - ``flat_timing.tcl``
      - missing input
+   * - ``flat_electrical``: the tile of ``flat_small`` with an antenna diode
+       between its flops, and ``tight.limits.toml`` (``max_slew_ns`` 0.05,
+       ``max_fanout`` 1)
+     - ``flat_timing.tcl``
+     - slew over at 31 pins, fanout over at the ``clk`` port and the buffer
+       before tile 3, while the four drivers with a diode pass
+   * - ``flat_electrical/xbr_top_heavy.spef``: 0.5 pF between tiles 2 and 3
+     - ``flat_timing.tcl``
+     - capacitance 0.505 pF against the Liberty's 0.300 pF, and slew
    * - ``hold_buffers``: a tile with two ``hold*`` buffers and a delay cell, a
        top whose only delay cell drives a clock net
      - ``hold_buffers.tcl``
@@ -255,12 +332,24 @@ each layout and simulation script on a missing file.
    * - ``scan_shift``: chain 1 stitched to a tie cell before its last flop
      - ``scan_shift.py``
      - chain 1 wrong, 3 of 6 flops on the chains
+   * - ``density/over_metal3.gds``: a 1.6 mm block whose Metal3 covers 90% of
+       one window and 22.5% of the whole
+     - ``density.py``
+     - that window over the 75% maximum, while the global figure passes
+   * - ``antenna_strict/long_wire.gds``: one gate of 0.065 um2 with 80 um of
+       Metal1 and no diode
+     - ``antenna_strict.py``
+     - 7 markers at a ratio of 318.4, Metal1 to TopMetal2
+   * - ``antenna_strict/long_wire_metal2_diode.gds``: the same with a diode
+       joined only through Metal2, which the kit's deck passes
+     - ``antenna_strict.py``
+     - as above
 
-``own-antenna-strict`` has no case under ``tests/cases``. Its bad input is a
-whole merged layout, that of commit 9fcad93, which the repository does not
-hold. On it the check failed with 26 markers, at ratios of 210.7 in the tile
-and 200.1 at the top, in 14 minutes (run record Strict antenna check), and
-``make own-cases`` does not run it.
+The GDS cases are written by the ``layout.py`` beside them, and the SPEF of
+``flat_electrical`` by its ``spef.py``. ``antenna_strict/long_wire_diode.gds``
+has the diode on Metal1, and the check must pass it. The first whole layout
+on which the strict antenna check failed is the merged GDS of commit 9fcad93,
+with 26 markers (run record Strict antenna check).
 
 Status
 ------
@@ -322,3 +411,105 @@ spine's own.
 A single check runs with its own target, for example ``make
 own-flat-timing``. To run on another sign-off run of the top, give its folder,
 for example ``make own-checks OWN_TOP_SIGNOFF=<folder> OWN_OUT=<folder>``.
+
+Release 1.0 build
+~~~~~~~~~~~~~~~~~
+
+The slew, capacitance and fanout limits and the link insertion range of flat
+timing, and ``own-density``, came after the closing run. We ran them on the
+release 1.0 build, whose sign-off runs are those of the closing run, outside
+``make own-checks``. The four flat timing sessions ran one after another with
+one thread each (2 min 25 s to 3 min 16 s a session), and every line that
+the summaries held before came out as in the closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.0 build)
+     - slow ``func``
+     - fast ``func``
+     - slow ``shift``
+     - fast ``shift``
+   * - worst slew against its limit (ns)
+     - 0.466 of 0.595
+     - 0.162 of 0.380
+     - 0.466 of 0.595
+     - 0.162 of 0.380
+   * - worst capacitance against its limit (pF)
+     - 0.265 of 0.300
+     - 0.008 of 0.064
+     - 0.265 of 0.300
+     - 0.008 of 0.064
+   * - pins over the fanout limit of 8, diodes aside
+     - 2 (worst 17)
+     - 2 (worst 17)
+     - 2 (worst 17)
+     - 2 (worst 17)
+   * - link insertion range (ns)
+     - 4.433 to 5.504
+     - 1.942 to 2.295
+     - 
+     - 
+
+Flat timing fails on two counts::
+
+   FAIL max_fanout func slow: 2 pins over, worst 17 of 8 at u_tile2/output4215/X, 9068 antenna diode loads aside
+   PASS link_window func slow: 4.433 to 5.504 ns covers 5.100 ns
+   FAIL link_window func fast: 1.942 to 2.295 ns does not cover 2.193 to 2.550 ns
+
+* The tile drives ``cfg_ack`` from one ``sg13g2_buf_1`` (``output4215``). At
+  the top this net reaches 17 gates in the spine from ``u_tile2`` and 14 from
+  ``u_tile3``. Inside the tile the buffer drives only the port, and the top's
+  sign-off sees the tile pin through the tile's model, which sets no fanout
+  limit, so neither level's sign-off reports it.
+* At fast, link output hold has 0.130 ns at the scaled latency of 2.171 ns, so
+  the range ends at 2.171 + 0.130 / 1.05 = 2.295 ns (0.45 of 5.1 ns). Input
+  hold sets its lower end at 1.942 ns (0.38).
+
+The strict antenna check, now run with two threads, passed again on the same
+merged GDS in 14 min 4 s. The density check passed in 13 min 41 s. No window
+is over its maximum, and every metal layer is under its global minimum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (release 1.0 build)
+     - Windows (%)
+     - Whole layout (%)
+     - Kit's minimum, window and whole (%)
+   * - Activ
+     - 29.76 to 34.97
+     - 32.92
+     - 25, 35
+   * - GatPoly
+     -
+     - 25.87
+     - \-, 15
+   * - Metal1
+     - 16.00 to 29.02
+     - 23.41
+     - 25, 35
+   * - Metal2
+     - 6.26 to 23.86
+     - 14.88
+     - 25, 35
+   * - Metal3
+     - 8.59 to 28.31
+     - 18.42
+     - 25, 35
+   * - Metal4
+     - 3.43 to 25.25
+     - 14.44
+     - 25, 35
+   * - Metal5
+     - 3.16 to 10.70
+     - 8.25
+     - 25, 35
+   * - TopMetal1
+     -
+     - 9.67
+     - \-, 25
+   * - TopMetal2
+     -
+     - 5.92
+     - \-, 25

@@ -18,6 +18,8 @@ OWN_TILE_PLACED_DB ?= $(BUILD)/tile/results/ihp-sg13g2/xbr_tile/base/3_place.odb
 OWN_TOP_SDC_func ?= flow/sdc/xbr_top_func.sdc
 OWN_TOP_SDC_shift ?= flow/sdc/xbr_top_shift.sdc
 
+OWN_LIMITS ?= signoff/xbr_top.limits.toml signoff/xbr_tile.limits.toml
+
 # LIBRARIES
 OWN_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 OWN_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -32,7 +34,7 @@ OWN_OPENROAD = timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -threads 2 -e
 # One flat session: $(1) corner, $(2) mode, $(3) script, $(4) output folder. Sessions run side by
 # side, so each writes its own log and the target prints their summaries at the end.
 own_flat = mkdir -p $(4) && \
-	OWN_CORNER=$(1) OWN_MODE=$(2) OWN_SDC=$(OWN_TOP_SDC_$(2)) OWN_LIBERTY="$(OWN_LIBERTY_$(1))" \
+	OWN_CORNER=$(1) OWN_MODE=$(2) OWN_SDC=$(OWN_TOP_SDC_$(2)) OWN_LIBERTY="$(OWN_LIBERTY_$(1))" OWN_LIMITS="$(OWN_LIMITS)" \
 	OWN_TILE_NETLIST=$(OWN_TILE_NETLIST) OWN_TOP_NETLIST=$(OWN_TOP_NETLIST) \
 	OWN_TILE_SPEF=$(OWN_TILE_SPEF_$(1)) OWN_TOP_SPEF=$(OWN_TOP_SPEF_$(1)) \
 	OWN_SLOW_INSERTION=$(OWN_OUT)/flat_timing/slow_func/mean_insertion_ns OWN_OUT=$(4) \
@@ -47,14 +49,14 @@ own_summary = for session in $(2); do \
 	done | tee $(1)/summary.txt
 
 OWN_CHECKS := own-flat-timing own-clock-insertion own-tap-spread own-hold-buffers own-floorplan-targets \
-	own-ir-split own-four-state own-scan-shift own-antenna-strict
+	own-ir-split own-four-state own-scan-shift own-antenna-strict own-density
 
 .PHONY: own-checks $(OWN_CHECKS) own-scan-shift-tile own-cases
 OWN_TOP_GDS ?= $(BUILD)/top/final.gds
 
 # ALL CHECKS
 # Every check runs even when an earlier one fails, and the target fails if any did. The scan shift
-# simulation and the antenna deck take longest and need one core each, so they run beside the
+# simulation (one core) and the antenna deck (two threads) take longest, so they run beside the
 # others and print at the end.
 own-checks:
 	@mkdir -p $(OWN_OUT); status=0; \
@@ -117,6 +119,10 @@ own-ir-split:
 own-antenna-strict:
 	timeout $(OWN_TIMEOUT) python3 signoff/own/antenna_strict.py --gds $(OWN_TOP_GDS) --top xbr_top \
 		--out $(OWN_OUT)/antenna_strict
+
+# The kit's density deck runs on one core beside our own window figures on another.
+own-density:
+	timeout $(OWN_TIMEOUT) python3 signoff/own/density.py --gds $(OWN_TOP_GDS) --top xbr_top --out $(OWN_OUT)/density
 
 # SIMULATION
 own-four-state:

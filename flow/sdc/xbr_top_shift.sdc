@@ -74,3 +74,9 @@ set_input_delay {*}$apb_outside -max 11.0 $apb_inputs
 set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 11.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# ELECTRICAL
+# The tiles' timing models carry no fanout limit, so a tile output could drive any number of spine
+# gates unrepaired (a buf_1 on cfg_ack drove 17 in flat timing of release 1.0). The cells' own
+# limit of 8 is set on the design, so that repair and sign-off hold those nets to it too.
+set_max_fanout 8 [current_design]

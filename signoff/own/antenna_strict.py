@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
     # klayout opens relative paths from the GDS's folder
     args.gds = os.path.abspath(args.gds)
@@ -51,7 +52,8 @@ def main():
         os.remove(report)
     with open(os.path.join(args.out, "klayout.log"), "w") as log:
         result = subprocess.run(["klayout", "-b", "-r", strict, "-rd", f"input={args.gds}",
-                                 "-rd", f"topcell={args.top}", "-rd", f"report={report}"],
+                                 "-rd", f"topcell={args.top}", "-rd", f"report={report}",
+                                 "-rd", f"threads={args.threads}"],
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.isfile(report):
         sys.exit(f"FAIL antenna strict: klayout ended with {result.returncode} and no report "

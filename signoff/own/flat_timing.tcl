@@ -31,8 +31,10 @@ if {$mode eq "func"} {
     }
     set latency [expr {$link_insertion * $mean / $slow_mean}]
   }
-  set_clock_latency -source -early [expr {0.95 * $latency}] [get_clocks link_clk]
-  set_clock_latency -source -late [expr {1.05 * $latency}] [get_clocks link_clk]
+  set link_early 0.95
+  set link_late 1.05
+  set_clock_latency -source -early [expr {$link_early * $latency}] [get_clocks link_clk]
+  set_clock_latency -source -late [expr {$link_late * $latency}] [get_clocks link_clk]
   puts [format "link_clk latency %.3f ns, our mean insertion %.3f ns" $latency $mean]
 }
 
@@ -152,6 +154,123 @@ foreach {section path_sets} $sections {
   puts $line
 }
 
+# SLEW, CAPACITANCE AND FANOUT
+# Either level's limits file may set max_slew_ns and max_fanout. The tighter value is put on the
+# whole flat design, and each pin's own Liberty limit still binds where it is tighter.
+set limit_files {}
+foreach path [setting OWN_LIMITS] {
+  lappend limit_files [input_file $path]
+}
+set limit_lines [exec python3 -c {
+import sys
+import tomllib
+for path in sys.argv[1:]:
+    with open(path, "rb") as file:
+        timing = tomllib.load(file).get("timing", {})
+    print(timing.get("max_slew_ns", "-"), timing.get("max_fanout", "-"))
+} {*}$limit_files]
+set slew_limit ""
+set fanout_limit ""
+foreach line [split $limit_lines "\n"] {
+  lassign $line slew fanout
+  if {$slew ne "-" && ($slew_limit eq "" || $slew < $slew_limit)} {
+    set slew_limit $slew
+  }
+  if {$fanout ne "-" && ($fanout_limit eq "" || $fanout < $fanout_limit)} {
+    set fanout_limit $fanout
+  }
+}
+if {$slew_limit ne ""} {
+  set_max_transition $slew_limit [current_design]
+}
+if {$fanout_limit ne ""} {
+  set_max_fanout $fanout_limit [current_design]
+}
+
+# An antenna diode loads its net like any input, but it is no fanout. OpenSTA counts it, so the
+# diodes on each driver's net are taken off that driver's count below.
+set diode_loads {}
+foreach diode [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_antenna*"] {
+  foreach pin [get_pins -of_objects $diode] {
+    foreach driver [get_fanin -to $pin -pin_levels 1 -flat -trace_arcs all] {
+      if {[get_full_name $driver] ne [get_full_name $pin]} {
+        dict incr diode_loads [get_full_name $driver]
+      }
+    }
+  }
+}
+
+proc limit_rows {check options} {
+  sta::redirect_string_begin
+  report_check_types -$check {*}$options -no_line_splits -digits 3
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*$|^max \w+$|^Pin\s+Limit\s|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]*\s*\((MET|VIOLATED)\)$} $line -> pin limit value]} {
+      error "unparsed line in the $check report: '$line'"
+    }
+    lappend rows [list $pin $limit $value]
+  }
+  return [list $text $rows]
+}
+
+set electrical ""
+foreach {check unit} {max_slew " ns" max_capacitance " pF" max_fanout ""} {
+  if {$check eq "max_fanout"} {
+    lassign [limit_rows $check {-max_count 1000000}] text listed
+    set diodes 0
+    set rows {}
+    set over {}
+    foreach row $listed {
+      lassign $row pin limit value
+      if {[dict exists $diode_loads $pin]} {
+        set value [expr {$value - [dict get $diode_loads $pin]}]
+        incr diodes [dict get $diode_loads $pin]
+      }
+      lappend rows [list $pin $limit $value]
+      if {$value > $limit} {
+        lappend over [list $pin $limit $value]
+      }
+    }
+    set note ", $diodes antenna diode loads aside"
+    append electrical "max fanout, antenna diodes aside\n\n"
+    foreach row [lsort -real -decreasing -index 2 $over] {
+      append electrical [format "%-60s %6s %6s\n" {*}$row]
+    }
+  } else {
+    lassign [limit_rows $check {-violators}] text over
+    append electrical $text
+    lassign [limit_rows $check {-max_count 1}] text rows
+    append electrical $text
+    set note ""
+  }
+  append electrical "\n"
+
+  set worst ""
+  foreach row $rows {
+    lassign $row pin limit value
+    if {$worst eq "" || $limit - $value < [lindex $worst 0]} {
+      set worst [list [expr {$limit - $value}] $pin $limit $value]
+    }
+  }
+  if {$worst eq ""} {
+    set line "FAIL $check $mode $corner: no pin with a limit"
+  } else {
+    lassign $worst slack pin limit value
+    set line [format "%s %s %s %s: %d pins over, worst %s of %s%s at %s%s" \
+      [expr {[llength $over] ? "FAIL" : "PASS"}] $check $mode $corner [llength $over] $value $limit $unit $pin $note]
+  }
+  if {[string match FAIL* $line]} {
+    incr failed
+  }
+  lappend verdicts $line
+  puts $line
+}
+set file [open $out/electrical.rpt w]
+puts -nonewline $file $electrical
+close $file
+
 # INTERFACES
 # Worst setup and hold slack across each interface, for the budget table of the integration
 # notes. These figures judge nothing, since the sections above cover every path. An empty object
@@ -253,6 +372,90 @@ set file [open $out/interfaces.rpt w]
 puts -nonewline $file $interface_paths
 close $file
 
+# LINK WINDOW
+# Each link group's worst slack is linear in the link blocks' insertion. Output setup and input
+# hold gain with it at the early factor, and input setup and output hold lose at the late factor,
+# so the four slacks bound the range over which every link port passes. Both ends of the range
+# are timed again to confirm it.
+set link_range {0.43 0.50}                 ;# of the slow insertion, where the link tree may land at fast
+
+proc link_slacks {inputs outputs} {
+  set slacks {}
+  foreach {group delay side} {input_setup max -from input_hold min -from output_setup max -to output_hold min -to} {
+    set ports [expr {$side eq "-from" ? $inputs : $outputs}]
+    set worst ""
+    foreach path [find_timing_paths $side $ports -path_delay $delay -group_path_count 1] {
+      set clock [get_property $path [expr {$side eq "-from" ? "startpoint_clock" : "endpoint_clock"}]]
+      if {$clock eq "" || $clock eq "NULL" || [get_name $clock] ne "link_clk"} {
+        error "a $group path of the link ports is not timed against link_clk"
+      }
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "no $group path at the link ports"
+    }
+    dict set slacks $group $worst
+  }
+  return $slacks
+}
+
+set window_lines {}
+if {$mode eq "func"} {
+  set slacks [link_slacks $link_inputs $link_outputs]
+  set bounds [dict create \
+    input_setup [expr {$latency + [dict get $slacks input_setup] / $link_late}] \
+    input_hold [expr {$latency - [dict get $slacks input_hold] / $link_early}] \
+    output_setup [expr {$latency - [dict get $slacks output_setup] / $link_early}] \
+    output_hold [expr {$latency + [dict get $slacks output_hold] / $link_late}]]
+  set lower [expr {max([dict get $bounds input_hold], [dict get $bounds output_setup])}]
+  set upper [expr {min([dict get $bounds input_setup], [dict get $bounds output_hold])}]
+  lappend window_lines [format "%-17s %9s  %s" "link group" "slack" "link insertion (ns)"]
+  foreach {group bound} {input_setup "at most" input_hold "at least" output_setup "at least" output_hold "at most"} {
+    lappend window_lines [format "%-17s %9.3f  %s %.3f" $group [dict get $slacks $group] $bound \
+      [dict get $bounds $group]]
+  }
+
+  set checked ""
+  if {$lower <= $upper} {
+    foreach edge [list $lower $upper] {
+      set_clock_latency -source -early [expr {$link_early * $edge}] [get_clocks link_clk]
+      set_clock_latency -source -late [expr {$link_late * $edge}] [get_clocks link_clk]
+      set edge_worst [tcl::mathfunc::min {*}[dict values [link_slacks $link_inputs $link_outputs]]]
+      if {abs($edge_worst) > 0.002} {
+        append checked [format ", worst slack %.3f ns at %.3f ns" $edge_worst $edge]
+      }
+    }
+    set_clock_latency -source -early [expr {$link_early * $latency}] [get_clocks link_clk]
+    set_clock_latency -source -late [expr {$link_late * $latency}] [get_clocks link_clk]
+  }
+  lappend window_lines [format "link_window %s: %.3f to %.3f ns (%.2f to %.2f of slow %.1f ns)" $corner $lower \
+    $upper [expr {$lower / $link_insertion}] [expr {$upper / $link_insertion}] $link_insertion]
+
+  if {$corner eq "slow"} {
+    set need_lower $link_insertion
+    set need_upper $link_insertion
+    set need [format "%.3f ns" $link_insertion]
+  } else {
+    set need_lower [expr {[lindex $link_range 0] * $link_insertion}]
+    set need_upper [expr {[lindex $link_range 1] * $link_insertion}]
+    set need [format "%.3f to %.3f ns" $need_lower $need_upper]
+  }
+  set covered [expr {$lower <= $need_lower && $upper >= $need_upper && $checked eq ""}]
+  set line [format "%s link_window %s %s: %.3f to %.3f ns %s %s" [expr {$covered ? "PASS" : "FAIL"}] \
+    $mode $corner $lower $upper [expr {$covered ? "covers" : "does not cover"}] $need]
+  if {$checked ne ""} {
+    append line ", not linear at its ends" $checked
+  }
+  if {!$covered} {
+    incr failed
+  }
+  lappend verdicts $line
+  puts $line
+}
+
 # SUMMARY
 set heading "$corner $mode: $instances instances, [expr {[clock seconds] - $started}] s"
 if {$mode eq "func"} {
@@ -265,6 +468,9 @@ puts $summary [format "%-17s %8s %9s  %s" section "WNS (ns)" "TNS (ns)" "failing
 puts $summary [join $figures "\n"]
 puts $summary [format "%-17s %8s  %s" "worst paths" "slack" "startpoint -> endpoint"]
 puts $summary [join $worst_paths "\n"]
+if {[llength $window_lines]} {
+  puts $summary [join $window_lines "\n"]
+}
 puts $summary [format "%-17s %9s %9s  %s" interface "setup" "hold" "worst setup path | worst hold path"]
 puts $summary [join $interface_lines "\n"]
 close $summary

@@ -22,7 +22,8 @@ def flat_env(out, **changes):
     env = {"OWN_CORNER": "slow", "OWN_MODE": "func", "OWN_LIBERTY": str(SLOW_CELLS),
            "OWN_TILE_NETLIST": str(small / "xbr_tile.v"), "OWN_TOP_NETLIST": str(small / "xbr_top.v"),
            "OWN_TILE_SPEF": str(small / "xbr_tile.spef"), "OWN_TOP_SPEF": str(small / "xbr_top.spef"),
-           "OWN_SDC": str(small / "case.sdc"), "OWN_OUT": str(out)}
+           "OWN_SDC": str(small / "case.sdc"), "OWN_OUT": str(out),
+           "OWN_LIMITS": f"{ROOT / 'signoff/xbr_top.limits.toml'} {ROOT / 'signoff/xbr_tile.limits.toml'}"}
     env.update(changes)
     return env
 
@@ -51,6 +52,36 @@ def test_flat_timing_fails_on_link_output_hold(tmp_path):
     assert status == 1, text
     assert "FAIL link_output_hold func slow" in text
     assert (tmp_path / "link_output_hold.rpt").stat().st_size > 0
+
+
+# With the link blocks at 5.1 ns, the case passes link input hold down to 0.061 ns of their
+# insertion and link output hold up to 0.527 ns.
+def test_flat_timing_fails_on_link_window(tmp_path):
+    status, text = sta("flat_timing.tcl", flat_env(tmp_path))
+    assert status == 1, text
+    assert "FAIL link_window func slow: 0.061 to 0.527 ns does not cover 5.100 ns" in text
+    assert "link_window slow: 0.061 to 0.527 ns (0.01 to 0.10 of slow 5.1 ns)" in (tmp_path / "summary.txt").read_text()
+
+
+# The tile of flat_electrical has an antenna diode on the net between its flops. Under a fanout limit
+# of 1, the diode does not count, so only the root port and the buffer before tile 3 are over.
+def test_flat_timing_fails_on_limits_file(tmp_path):
+    case = CASES / "flat_electrical"
+    status, text = sta("flat_timing.tcl", flat_env(tmp_path, OWN_TILE_NETLIST=str(case / "xbr_tile.v"),
+                                                  OWN_TILE_SPEF=str(case / "xbr_tile.spef"),
+                                                  OWN_LIMITS=str(case / "tight.limits.toml")))
+    assert status == 1, text
+    assert "FAIL max_slew func slow: 31 pins over, worst 0.101 of 0.050 ns" in text
+    assert "FAIL max_fanout func slow: 2 pins over, worst 7 of 1 at clk, 4 antenna diode loads aside" in text
+    assert "PASS max_capacitance func slow" in text
+
+
+def test_flat_timing_fails_on_liberty_capacitance(tmp_path):
+    case = CASES / "flat_electrical"
+    status, text = sta("flat_timing.tcl", flat_env(tmp_path, OWN_TOP_SPEF=str(case / "xbr_top_heavy.spef")))
+    assert status == 1, text
+    assert "FAIL max_capacitance func slow: 1 pins over, worst 0.505 of 0.300 pF at u_tile2/second/Q" in text
+    assert "FAIL max_slew func slow: 2 pins over" in text
 
 
 def test_flat_timing_fails_without_parasitics(tmp_path):
@@ -123,6 +154,35 @@ def test_ir_split_fails_on_stopped_run():
     assert "the ir check did not run" in text
 
 
+# Metal3 covers 90% of one 800 um window of the case and 22.5% of the whole.
+def test_density_fails_over_maximum(tmp_path):
+    status, text = run(["python3", str(OWN / "density.py"), "--gds", str(CASES / "density/over_metal3.gds"),
+                        "--top", "density_case", "--out", str(tmp_path), "--threads", "1"])
+    assert status == 1, text
+    assert "FAIL density: Metal3 window at (0.000,0.000) - (800.000,800.000) is 90.01%, over M3Fil.k (75%)" in text
+    assert "under minimum Metal3: 6 of 9 windows below 25%" in text
+    assert "FAIL density: 1 over a maximum on over_metal3.gds" in text
+
+
+# One gate with 80 um of Metal1. Without a diode the kit's deck fails it too. With the diode joined
+# only through Metal2 the kit's deck passes it, and with the diode on Metal1 both pass.
+@pytest.mark.parametrize("layout", ["long_wire.gds", "long_wire_metal2_diode.gds"])
+def test_antenna_strict_fails_on_long_wire(tmp_path, layout):
+    status, text = run(["python3", str(OWN / "antenna_strict.py"), "--gds", str(CASES / "antenna_strict" / layout),
+                        "--top", "antenna_case", "--out", str(tmp_path), "--threads", "1"])
+    assert status == 1, text
+    assert "marker Ant.b_Metal1 in antenna_case, ratio 318.4" in text
+    assert f"FAIL antenna strict: 7 markers in antenna_case on {layout}" in text
+
+
+def test_antenna_strict_passes_with_diode_on_metal1(tmp_path):
+    status, text = run(["python3", str(OWN / "antenna_strict.py"), "--gds",
+                        str(CASES / "antenna_strict/long_wire_diode.gds"), "--top", "antenna_case",
+                        "--out", str(tmp_path), "--threads", "1"])
+    assert status == 0, text
+    assert "PASS antenna strict: 0 markers on long_wire_diode.gds" in text
+
+
 # SIMULATION
 def test_four_state_fails_on_unreset_register(tmp_path):
     status, text = run(["python3", str(OWN / "four_state.py"), "--design", "designs/xbr_top.json",
@@ -147,6 +207,8 @@ def test_scan_shift_fails_on_broken_chain(tmp_path):
     ["python3", str(OWN / "ir_split.py"), "--tile", "none.json", "--top", "none.json"],
     ["python3", str(OWN / "scan_shift.py"), "--netlist", "none.v", "--top", "xbr_top", "--chains", "0",
      "--out", "none"],
+    ["python3", str(OWN / "density.py"), "--gds", "none.gds", "--top", "xbr_top", "--out", "none"],
+    ["python3", str(OWN / "antenna_strict.py"), "--gds", "none.gds", "--top", "xbr_top", "--out", "none"],
 ])
 def test_missing_input_fails(command):
     status, text = run(command, {"OWN_TILE_DB": "none.odb", "OWN_TOP_DB": "none.odb"})
