@@ -522,6 +522,32 @@ With the release 1.0 straps of 2.2 um fed at their ends, the sign-off's solver
 gives 2.60% on ``VDD`` and 2.18% on ``VSS`` at the top, so the straps were
 widened to 10 um (Specification, Budgets).
 
+Metal fill and density
+----------------------
+
+No metal fill is inserted in the block, and the chip's fill is expected to
+bring every layer to its minimum. ``make own-density`` runs the kit's density
+rules on the merged top GDS and measures every window. On the release 1.0
+build it found no window over a maximum on any layer, and every metal layer
+under its minimum (Own checks). Metal5 needs the most (3.2 to 10.7% a window),
+then TopMetal2 and TopMetal1 (5.9% and 9.7% overall) and Metal2 and Metal4
+(about 14.5% overall). Activ is over the window minimum everywhere (29.8 to
+35.0%) and 2.1% short of the overall 35%.
+
+The chip's fill may go anywhere in the block except:
+
+* on Metal5 and TopMetal1 in the horizontal channel between the tiles, where
+  the H-tree arms run, beside the four tap drops, and along the root net and
+  trunk, whose spacing is part of their timing;
+* in the TopMetal2 corridor that carries the clock route to the root pin;
+* inside the outlines of the 16 SRAMs, whose layouts carry no fill exclusion
+  layer, unless the SRAM's datasheet allows it.
+
+Our timing was closed without fill. The tile-to-spine paths have about 0.19 ns
+of setup slack at slow and the link outputs the hold margin given under
+Timing views, so fill over the spine and the port strips should stay near the
+minima, and the chip must time the block again with its fill extracted.
+
 Keep-outs and blockages
 -----------------------
 
