@@ -495,8 +495,8 @@ Pin order on the east edge follows the logic cones behind the pins, the bit
 order of the crossbar data first and then the control. This is the
 connectivity-ordered arrangement of boundary pins from "Fast Placement and
 Floorplanning Methods in Modern Reconfigurable FPGAs" (section 3.4). Tile
-signals route on Metal1 to Metal5. The grid is on Metal5 and TopMetal1, with
-the tile's supply pins on TopMetal1:
+signals route on Metal1 to Metal5. The grid is on Metal1, Metal5 and
+TopMetal1, with the tile's supply pins on TopMetal1:
 
 * TopMetal1 stripes run north to south, 4.0 um wide at a pitch of 75.6 um
   for each net, 19 for each net. They are the supply pins, and their width
@@ -504,13 +504,20 @@ the tile's supply pins on TopMetal1:
 * Over each SRAM, Metal5 stripes 2.4 um wide cross the macro's Metal4 supply
   pins every 20 um, VDD and VSS in turn, and join the TopMetal1 stripes.
 * Across the logic band, Metal5 straps 1.6 um wide run east to west every 20
-  rows for each net (75.6 um), in the middle of a row, and join each
-  TopMetal1 stripe of their net through a TopVia1 array of 2 x 4 cuts.
-* The Metal1 rails join the TopMetal1 stripes by via stacks. Rails and Metal5
-  both run east to west, so they never cross, and with Metal5 in the same grid
-  the grid generator left the rails near each strap without stacks (PDN-0178
-  and PDN-0179, ``runs/tile/01_grid.rst``). The band straps are therefore
-  drawn by ``flow/tile/band_straps.tcl`` after the grid generator.
+  rows for each net (75.6 um). Each strap lies over a Metal1 rail of its own
+  net and joins it by a Via1 to Via4 stack of four cuts a layer every 18.9 um.
+  It joins each TopMetal1 stripe of its net through a TopVia1 array of 2 x 4
+  cuts, so the band's grid runs from rails to straps to stripes.
+* Every other Metal1 rail joins the TopMetal1 stripes of its net directly, by
+  a via stack of ten cuts a layer under each stripe. These stacks stay
+  because rails and straps both run east to west and never cross, so a strap
+  feeds only the rail beneath it. The rails under the straps have no direct
+  stacks.
+* The grid generator draws the rails, stripes, SRAM grid and direct stacks.
+  With Metal5 in the core grid it stops at PDN-0178 and PDN-0179
+  (``runs/tile/01_grid.rst``), so ``flow/tile/band_straps.tcl`` draws the
+  straps and their stacks after it and removes the direct stacks of the
+  rails beneath them.
 
 The tile's sign-off workload on the layout of commit 9fcad93 draws 49.7 mW
 at 1.2 V, about 41 mA a rail, of which 18.9 mA is the logic's. The straps
@@ -521,6 +528,57 @@ and a TopVia1 array carries 11 mA. Metal5 straps wider than 1.4 um need two
 cuts across, which sets the width. A strap and its spacing take 5 of the 180
 Metal5 tracks in 75.6 um, so the two nets' straps take 5.6% of the band's
 Metal5 tracks.
+
+The rail stack pitch is set by the drop along a rail. The logic's 19.1 mA
+(release 1.0 workload) spreads over about 125 rails of 1,440 um for each net, about
+0.11 uA/um on average. With feeds of resistance R every p um, a rail of
+0.307 ohm/um drops i(Rp + 0.307 p² / 8) at the middle between two
+feeds. We compare two feeds, counting the kit's 20 ohm a Via1 to Via4 cut
+and 4 ohm a TopVia1 cut:
+
+* A direct stack is 9 ohm every 75.6 um, which gives 899 ohm um.
+* A strap stack is 20 ohm. At 18.9 um the rail gives 392 ohm um, and the
+  strap and its TopVia1 arrays about 84 more, 476 ohm um in all.
+
+A strap rail therefore drops about half as much as a rail with direct
+stacks, and the worst drop stays on the rails with direct stacks. At 37.8 um
+the two would be equal. Each stack carries a few uA, far below the 0.4 mA
+that one Via1 cut may carry. Pads have their 0.05 um end enclosure along
+their layer's tracks, as in the grid generator's stacks. A stack then blocks
+one Metal3 track for about 2 um and four or five Metal2 and Metal4 tracks for
+about 1 um.
+
+We routed and signed off the tile once with this grid, on the release 1.0 RTL
+and settings, and its layout, decks and timing checks all passed. The rails
+under the straps drop less than before, but a strap feeds no other rail, so
+the worst VDD drop stays at the band's west edge, on a rail with direct stacks
+west of the first VDD stripe. The global route capacity figures are the
+router's own, before its layer adjustment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Rail straps
+   * - static IR drop, VDD and VSS
+     - 0.855 mV (0.071%), 0.508 mV
+     - 0.819 mV (0.068%), 0.431 mV
+   * - worst drop on the rails that now carry straps, VDD and VSS
+     - 0.245 mV, 0.508 mV
+     - 0.207 mV, 0.312 mV
+   * - global route capacity, Metal2, Metal3, Metal4
+     - 367,623, 463,260, 368,403
+     - 367,365, 461,860, 368,145
+   * - global route use, Metal2 and Metal3
+     - 39.9%, 44.1%, no overflow
+     - 40.1%, 44.4%, no overflow
+   * - sign-off setup at slow, hold at fast (ns)
+     - +0.393, +0.044
+     - +0.325, +0.050
+   * - DRC, LVS, routing and antenna checks
+     - passed
+     - passed, no DRC or router violation
 
 Top
 ~~~
