@@ -103,8 +103,8 @@ output. The timing model gives these pin loads:
      - 127.5, 29.6, up to 87.2
 
 The south-edge control pins carry the wire to their first buffer, so their
-loads are far above those of the link pins. The model sets no slew or load
-limit on any pin.
+loads are far above those of the link pins. Each pin's slew and load limits
+are given under Timing models.
 
 Tile placements
 ---------------
@@ -146,7 +146,10 @@ arc inside the tile. The floorplan targets check of the closing run found the
 four tiles at these orientations, and so did the GDS read-back of the hand-off
 rerun, which also found the tile's own 202,082 shapes, layer for layer, in the
 top's GDS. The chip sees only ``xbr_top``, and the tile's views are handed
-over for reference.
+over for reference. The tile's Liberty views now carry the OCV margins and pin
+limits described under Timing models. The top's flow and sign-off time the
+tiles through these views, so the closing run's top figures were made with
+the earlier views, which had neither.
 
 Clock
 -----
@@ -327,36 +330,187 @@ setup and hold arcs against the clock that captures them, and outputs
 clock-to-output arcs. The 35 APB pins that the design never reads or ties to 0
 have no arc.
 
-``write_timing_model`` leaves out the timing derates, so the models are
-nominal at each corner, while flat timing derates launch and capture clock by
-5%. Read back at the chip with the specification's budgets, the models of the
-hand-off rerun gave these worst slacks at the link ports
-(``read_back/*/summary.txt``), against flat timing of the closing run on the
-same layout.
+``write_timing_model`` sets the design's timing derates aside while it
+measures, so its arcs are nominal. A chip's STA applies its own 5% OCV to the
+clock-to-output and combinational arcs of a model as to any cell, but never to
+setup and hold arcs, and these hold the block's data path and clock tree. We
+therefore add to each input's setup and hold values what the 5% derates cost
+its worst path in the session that writes the model, measured with the derates
+on and then off (``flow/handoff/model_margins.tcl``). At slow the top's inputs
+get 0.032 to 0.318 ns and the tile's 0.073 to 0.123 ns. An output whose latest
+and earliest arrival differ gets a second clock-to-output arc that carries the
+earliest (only ``apb_ready`` has one). Note that OpenSTA reports both arcs
+with the first one's delay (``report_edges``), so the second arc does not
+change hold there.
+
+The read-back holds every model to both levels flat, port by port. Both sides
+are timed under the chip's own constraints (``flow/handoff/chip.sdc``) with
+the chip's 5% OCV on cells and nets, the top's clock-crossing exceptions
+inside, and the link blocks' clock from the functional SDC of the corner. Typ
+ships no such SDC, so there the flat reference scales the clock by our mean
+insertion and writes it for the read-back (``read_back/typ/link_clk_typ.sdc``).
+The top's model is compared at the chip's ports and the tile's model at the
+2,692 signal pins of the four tiles in place, inside the top as its sign-off
+times it. A port may read better through a model than flat by at most 5 ps
+(``model_vs_flat.py``), because the model's output arcs interpolate the
+driver's delay over a seven-point load axis and its check arcs are scalar, so
+they ignore the slew of the chip's driver. The 35 unread or tied APB pins are
+left out.
+
+Calibration
+~~~~~~~~~~~
+
+The margins above leave residuals that we could not trace to one cause in the
+sessions that write the models:
+
+* Outputs read 0.02 to 0.07 ns better for hold and about as much worse for
+  setup, so their clock-to-output arc lands late by a nearly constant amount.
+* ``apb_sel`` and ``scan_in[3]`` read up to 0.133 ns better for hold. Turning
+  clock reconvergence pessimism removal off while the margins are measured
+  left them unchanged, so the budget's reference register is not the cause.
+* The tile's views read up to 0.285 ns better for setup from the spine. Giving
+  the tile's clock pin the slew of the top's tap buffer (0.093 ns at slow) when
+  the views are written made this 0.334 ns, so the views keep the ideal edge.
+
+``make handoff`` therefore calibrates the hand-off's copies of both models
+against the flat reference, in two passes per corner
+(``flow/handoff/calibrate_model.py``). The first pass times each model as the
+read-back does (``flow/handoff/model_ports.tcl`` and ``tile_in_place.tcl``,
+``read_back/*/first/``). Each pin that reads better than flat by more than the
+tolerance then gets a margin:
+
+* An input gets the difference plus the tolerance on its setup or hold values.
+* An output has one clock-to-output arc for both checks, so the arc is moved.
+  It moves earlier by the hold difference, or later by the setup difference
+  plus the tolerance, as far as the other check allows within the tolerance.
+  Where it cannot, the arc goes halfway and the residual is printed.
+* A tile pin takes the largest difference of its four placements.
+
+The margins are listed in ``read_back/*/top_calibration.tsv`` and
+``tile_calibration.tsv`` (for an output, a later move in the setup column and
+an earlier one as a negative hold figure). The second pass is the read-back
+itself, and it must find no pin beyond the tolerance. The tile's views that the
+top's flow and sign-off read are not calibrated, since the calibration needs
+the finished top.
+
+The calibration rerun (``make handoff`` on the closing run's build, with the
+tile's views rewritten by ``flow/tile/write_views.tcl``) gave the largest
+amount by which one port reads better through the top's model than flat, in
+ns, setup / hold:
 
 .. list-table::
    :header-rows: 1
 
-   * - Slack, setup / hold (ns)
-     - model at slow
-     - flat at slow
-     - model at fast
-     - flat at fast
+   * - Ports
+     - first pass, slow
+     - calibrated, slow
+     - calibrated, typ
+     - calibrated, fast
    * - link inputs
-     - 2.807 / 0.963
-     - 2.537 / 0.633
-     - 4.328 / 0.349
-     - 4.213 / 0.217
+     - -0.002 / 0.005
+     - -0.002 / 0.005
+     - -0.001 / 0.003
+     - -0.001 / 0.002
    * - link outputs
-     - 3.251 / 0.735
-     - 2.913 / 0.424
-     - 4.451 / 0.263
-     - 4.311 / 0.130
+     - -0.042 / 0.044
+     - 0.004 / 0.001
+     - 0.004 / 0.001
+     - 0.003 / 0.000
+   * - clock stop
+     - -0.008 / 0.006
+     - -0.001 / 0.000
+     - -0.005 / 0.004
+     - -0.003 / 0.003
+   * - APB inputs
+     - -0.005 / 0.133
+     - -0.005 / 0.005
+     - -0.003 / 0.005
+     - -0.002 / 0.003
+   * - APB outputs
+     - -0.045 / 0.067
+     - -0.005 / 0.004
+     - -0.005 / 0.001
+     - 0.005 / 0.005
+   * - scan inputs
+     - -0.004 / 0.098
+     - -0.004 / 0.005
+     - -0.002 / 0.005
+     - -0.002 / 0.003
+   * - scan outputs
+     - -0.007 / 0.042
+     - -0.000 / 0.000
+     - -0.004 / 0.004
+     - -0.002 / 0.003
 
-The models therefore read up to 0.34 ns too well at slow and 0.14 ns at fast.
-The chip must time its paths to and from the block with at least that much
-more margin than the models show, on setup and hold alike, or take the flat
-figures above.
+The top's model passes at every corner. The tile's model in place does not
+(``read_back/*/tile_vs_flat.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile pins
+     - first pass, slow
+     - calibrated, slow
+     - calibrated, typ
+     - calibrated, fast
+   * - link inputs
+     - 0.030 / 0.083
+     - 0.003 / 0.003
+     - 0.004 / 0.004
+     - 0.005 / 0.005
+   * - link outputs
+     - 0.144 / 0.092
+     - 0.006 / 0.015
+     - 0.006 / 0.006
+     - 0.004 / 0.001
+   * - test pins
+     - 0.243 / 0.058
+     - -0.005 / 0.001
+     - -0.005 / 0.004
+     - -0.002 / 0.000
+   * - spine to tile
+     - 0.285 / 0.035
+     - 0.005 / 0.005
+     - -0.005 / 0.005
+     - 0.005 / 0.004
+   * - tile to spine
+     - 0.140 / -0.002
+     - -0.004 / 0.034
+     - 0.012 / 0.016
+     - 0.027 / 0.009
+
+One model serves four placements, and some tile outputs read better for setup
+in one placement and for hold in another (``cfg_rdata``, ``end_left``,
+``xb_data``), which no single arc corrects. A pin's figure also depends on the
+calibrated pins at the far end of its paths, so the second pass finds up to
+0.034 ns on pins that the first pass left alone. A second calibration pass on
+the slow corner did not converge. Until the tile's model is written with
+separate early and late views, the top's sign-off figures across the tile
+boundary can be up to 0.034 ns too good, and the flat timing of the own checks
+is the figure that counts there.
+
+Scan outputs at fast
+~~~~~~~~~~~~~~~~~~~~
+
+With the top's model now matching flat timing, the read-back reports what flat
+timing already showed under the chip's constraints: hold at ``scan_out`` misses
+by 0.071 ns at fast (``scan_out[9]``) and 0.014 ns at typ, against
+``link_clk`` with 0.0 ns of output delay in ``func``. The chip's constraints
+time the scan outputs in ``func`` as if chip logic took them on the link
+blocks' clock. Whether the chip needs that, or times them in ``shift`` only,
+is the chip team's decision. Until it is made the read-back fails on this
+figure at typ and fast.
+
+Slew and load limits
+~~~~~~~~~~~~~~~~~~~~
+
+Every input pin of both models carries ``max_transition``, the lowest limit of
+the cell pins that it drives (2.507 ns at every corner for the kit's cells).
+Every output carries ``max_capacitance``, its driver's limit less the load
+that the model already gives the pin, and no more than the largest load of its
+delay tables. For the top this is 0.219 to 2.398 pF at slow, 0.30 pF for most
+link pins and 2.31 pF for ``clkstop``. The tile's outputs get 0.213 to
+0.492 pF. The 24 APB inputs that reach no cell have no limit.
 
 Link blocks
 -----------

@@ -166,22 +166,82 @@ handoff-flat:
 	done
 
 # READ-BACK
-# The top's abstract and timing model in a chip of our own at slow and fast, and both layouts. The
-# ports that the top's sign-off configuration allows to be unread or constant have no arcs.
+# The top's abstract and timing model in a chip of our own at each corner, and both layouts. The
+# ports that the top's sign-off configuration allows to be unread or constant have no arcs. Both
+# levels flat under the chip's constraints are the reference for the top's model at the chip's
+# ports and for the tile's model at the tile pins in place. The link blocks' clock comes from the
+# functional SDC of the corner, and at typ, which has none, from the flat reference itself.
 HANDOFF_UNTIMED = $(shell python3 -c "import tomllib; config = tomllib.load(open('signoff/xbr_top.toml', 'rb')); \
 	print(' '.join(name for allow in config.get('allow', []) if allow['what'] in ('unread_input', 'constant_output') \
 	for name in allow['names']))")
+HANDOFF_LINK_SDC_slow = $(HANDOFF)/xbr_top/xbr_top_func_slow.sdc
+HANDOFF_LINK_SDC_fast = $(HANDOFF)/xbr_top/xbr_top_func_fast.sdc
+HANDOFF_LINK_SDC_typ = $(HANDOFF)/read_back/typ/link_clk_typ.sdc
+HANDOFF_CHIP_TIMING = HANDOFF_CHIP_SDC=flow/handoff/chip.sdc HANDOFF_TOP_SDC=flow/sdc/xbr_top_func.sdc
 
+# Slacks at the tile pins with the tiles through the hand-off's tile model at corner $(1), into $(2).
+handoff_tile_in_place = HANDOFF_CORNER=$(1) HANDOFF_OUT=$(2) $(HANDOFF_CHIP_TIMING) HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(1)) \
+	HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(1)) $(HANDOFF)/xbr_tile/xbr_tile_$(1).lib" \
+	HANDOFF_TOP_NETLIST=$(HANDOFF)/xbr_top/xbr_top.v HANDOFF_TOP_SPEF=$(HANDOFF)/xbr_top/xbr_top_$(1).spef \
+	$(HANDOFF_STA) flow/handoff/tile_in_place.tcl
+
+# CALIBRATION
+# A first pass times both models against the flat reference, and each pin that still reads better
+# than flat by more than the tolerance gets that difference and the tolerance as margin on its arcs
+# (flow/handoff/calibrate_model.py), in the hand-off's copies of the models. The second pass, the
+# read-back proper, must then find no such pin.
+handoff_calibrate = HANDOFF_OUT=$(HANDOFF)/read_back/$(1)/first $(HANDOFF_CHIP_TIMING) HANDOFF_CHIP=flow/handoff/chip.v \
+		HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(1)) HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(1)) $(HANDOFF)/xbr_top/xbr_top_$(1).lib" \
+		$(HANDOFF_STA) flow/handoff/model_ports.tcl > $(HANDOFF)/logs/model_ports_$(1).log 2>&1 \
+		|| { tail -n 30 $(HANDOFF)/logs/model_ports_$(1).log; exit 1; }; \
+	python3 flow/handoff/model_vs_flat.py --level top --corner $(1) --model $(HANDOFF)/read_back/$(1)/first/model_ports.tsv \
+		--flat $(HANDOFF)/read_back/$(1)/flat_ports.tsv --out $(HANDOFF)/read_back/$(1)/first/model_vs_flat.txt \
+		--untimed $(HANDOFF_UNTIMED) > /dev/null || { test -s $(HANDOFF)/read_back/$(1)/first/model_vs_flat.txt && \
+		! grep "^FAIL" $(HANDOFF)/read_back/$(1)/first/model_vs_flat.txt | grep -qv " better through the model than flat "; } || exit 1; \
+	python3 flow/handoff/calibrate_model.py --level top --corner $(1) --model $(HANDOFF)/xbr_top/xbr_top_$(1).lib \
+		--model-slacks $(HANDOFF)/read_back/$(1)/first/model_ports.tsv --flat-slacks $(HANDOFF)/read_back/$(1)/flat_ports.tsv \
+		--out $(HANDOFF)/read_back/$(1)/top_calibration.tsv --untimed $(HANDOFF_UNTIMED) || exit 1; \
+	echo "xbr_top/xbr_top_$(1).lib calibrated by flow/handoff/calibrate_model.py, margins in read_back/$(1)/top_calibration.tsv" \
+		>> $(HANDOFF)/SOURCES; \
+	$(call handoff_tile_in_place,$(1),$(HANDOFF)/read_back/$(1)/first) > $(HANDOFF)/logs/tile_in_place_$(1)_first.log 2>&1 \
+		|| { tail -n 30 $(HANDOFF)/logs/tile_in_place_$(1)_first.log; exit 1; }; \
+	python3 flow/handoff/model_vs_flat.py --level tile --corner $(1) --model $(HANDOFF)/read_back/$(1)/first/model_tile_pins.tsv \
+		--flat $(HANDOFF)/read_back/$(1)/flat_tile_pins.tsv --out $(HANDOFF)/read_back/$(1)/first/tile_vs_flat.txt \
+		> /dev/null || { test -s $(HANDOFF)/read_back/$(1)/first/tile_vs_flat.txt && \
+		! grep "^FAIL" $(HANDOFF)/read_back/$(1)/first/tile_vs_flat.txt | grep -qv " better through the model than flat "; } || exit 1; \
+	python3 flow/handoff/calibrate_model.py --level tile --corner $(1) --model $(HANDOFF)/xbr_tile/xbr_tile_$(1).lib \
+		--model-slacks $(HANDOFF)/read_back/$(1)/first/model_tile_pins.tsv \
+		--flat-slacks $(HANDOFF)/read_back/$(1)/flat_tile_pins.tsv --out $(HANDOFF)/read_back/$(1)/tile_calibration.tsv || exit 1; \
+	echo "xbr_tile/xbr_tile_$(1).lib calibrated by flow/handoff/calibrate_model.py, margins in read_back/$(1)/tile_calibration.tsv" \
+		>> $(HANDOFF)/SOURCES
+
+# Every corner is read back before a failure stops the target.
 handoff-read-back:
-	$(foreach corner,slow fast, \
+	failed=""; $(foreach corner,slow typ fast, \
+		mkdir -p $(HANDOFF)/read_back/$(corner)/first && \
+		HANDOFF_CORNER=$(corner) OWN_CORNER=$(corner) OWN_OUT=$(HANDOFF)/read_back/$(corner) $(HANDOFF_CHIP_TIMING) \
+		$(if $(filter typ,$(corner)),,HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(corner))) \
+		HANDOFF_SLOW_INSERTION=$(HANDOFF)/flat_timing/slow_func/mean_insertion_ns \
+		OWN_LIBERTY="$(call HANDOFF_CELLS,$(corner)) $(HANDOFF_SRAM)_$(HANDOFF_SRAM_PVT_$(corner)).lib" \
+		OWN_TILE_NETLIST=$(HANDOFF)/xbr_tile/xbr_tile.v OWN_TOP_NETLIST=$(HANDOFF)/xbr_top/xbr_top.v \
+		OWN_TILE_SPEF=$(HANDOFF)/xbr_tile/xbr_tile_$(corner).spef OWN_TOP_SPEF=$(HANDOFF)/xbr_top/xbr_top_$(corner).spef \
+		$(HANDOFF_STA) flow/handoff/flat_ports.tcl > $(HANDOFF)/logs/flat_ports_$(corner).log 2>&1 \
+		|| { tail -n 30 $(HANDOFF)/logs/flat_ports_$(corner).log; exit 1; }; \
+		$(call handoff_calibrate,$(corner)); \
 		HANDOFF_CORNER=$(corner) HANDOFF_OUT=$(HANDOFF)/read_back/$(corner) \
 		HANDOFF_LEFS="$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF)/xbr_top/xbr_top.lef" \
 		HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(corner)) $(HANDOFF)/xbr_top/xbr_top_$(corner).lib" \
 		HANDOFF_CHIP=flow/handoff/chip.v HANDOFF_CHIP_SDC=flow/handoff/chip.sdc HANDOFF_UNTIMED="$(HANDOFF_UNTIMED)" \
-		HANDOFF_LINK_SDC=$(HANDOFF)/xbr_top/xbr_top_func_$(corner).sdc \
+		HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(corner)) HANDOFF_FLAT_PORTS=$(HANDOFF)/read_back/$(corner)/flat_ports.tsv \
 		$(HANDOFF_OPENROAD) flow/handoff/read_back.tcl > $(HANDOFF)/logs/read_back_$(corner).log 2>&1 \
-		|| { tail -n 30 $(HANDOFF)/logs/read_back_$(corner).log; exit 1; }; \
-		cat $(HANDOFF)/read_back/$(corner)/summary.txt;) true
+		|| { tail -n 30 $(HANDOFF)/logs/read_back_$(corner).log; failed="$$failed $(corner)"; }; \
+		cat $(HANDOFF)/read_back/$(corner)/summary.txt; \
+		$(call handoff_tile_in_place,$(corner),$(HANDOFF)/read_back/$(corner)) > $(HANDOFF)/logs/tile_in_place_$(corner).log 2>&1 \
+		|| { tail -n 30 $(HANDOFF)/logs/tile_in_place_$(corner).log; exit 1; }; \
+		python3 flow/handoff/model_vs_flat.py --level tile --corner $(corner) \
+			--model $(HANDOFF)/read_back/$(corner)/model_tile_pins.tsv --flat $(HANDOFF)/read_back/$(corner)/flat_tile_pins.tsv \
+			--out $(HANDOFF)/read_back/$(corner)/tile_vs_flat.txt || failed="$$failed $(corner)";) \
+	test -z "$$failed" || { echo "FAIL read-back at$$failed"; exit 1; }
 	timeout $(HANDOFF_TIMEOUT) klayout -zz -r flow/handoff/check_gds.py \
 		-rd tile_gds=$(HANDOFF)/xbr_tile/xbr_tile.gds -rd tile_lef=$(HANDOFF)/xbr_tile/xbr_tile.lef \
 		-rd top_gds=$(HANDOFF)/xbr_top/xbr_top.gds -rd top_lef=$(HANDOFF)/xbr_top/xbr_top.lef \

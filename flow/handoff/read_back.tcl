@@ -206,33 +206,16 @@ verdict [expr {![llength $stray]}] "[llength $stray] TopMetal2 openings outside 
 # CHIP CONSTRAINTS
 # The link blocks' clock is read from the hand-off's functional SDC of this corner, its link_clk
 # lines as shipped, and the chip's own constraints time the link ports against it.
+source [file join [file dirname [info script]] chip_timing.tcl]
 set link_sdc [input_file [setting HANDOFF_LINK_SDC]]
-set file [open $link_sdc]
-set link_lines {}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^create_clock -name link_clk } $line] || [regexp {^set_clock_uncertainty .* link_clk$} $line] ||
-      [regexp {^set_clock_latency .*\[get_clocks \{link_clk\}\]$} $line]} {
-    lappend link_lines $line
-  }
-}
-close $file
-set link_latency {}
-foreach side {early late} {
-  set found [lsearch -inline -regexp $link_lines "^set_clock_latency -source -$side "]
-  if {![regexp {^set_clock_latency -source -\S+ ([0-9.]+) } $found -> value]} {
-    error "missing input: no $side source latency of link_clk in $link_sdc"
-  }
-  lappend link_latency $value
-}
-set file [open $out/link_clk.sdc w]
-puts $file [join $link_lines "\n"]
-close $file
-read_sdc $out/link_clk.sdc
-if {![llength [get_clocks -quiet link_clk]]} {
-  error "missing input: no link_clk clock in $link_sdc"
-}
-read_sdc [input_file [setting HANDOFF_CHIP_SDC]]
-lappend lines [format "link blocks' clock from %s: source latency %.3f to %.3f ns" [file tail $link_sdc] {*}$link_latency]
+set link_lines [link_clock_lines $link_sdc]
+write_chip_sdc $link_lines [input_file [setting HANDOFF_CHIP_SDC]] $out/chip.sdc
+read_sdc $out/chip.sdc
+lappend lines [format "link blocks' clock from %s: source latency %.3f to %.3f ns" [file tail $link_sdc] \
+  {*}[link_latency $link_lines]]
+
+# CHIP OCV
+apply_chip_ocv
 
 sta::redirect_string_begin
 report_clock_latency -include_internal_latency -clocks [get_clocks -quiet {clk pclk}] -digits 3
@@ -364,6 +347,26 @@ foreach port [all_outputs] {
   }
 }
 verdict [expr {![llength $left]}] "[llength $left] chip ports in no group [lrange $left 0 4]"
+
+# MODEL AGAINST FLAT TIMING
+# Every port through the model against both levels flat under the same constraints and OCV
+# (flat_ports.tcl, HANDOFF_FLAT_PORTS).
+set flat_ports [input_file [setting HANDOFF_FLAT_PORTS]]
+write_port_slacks $out/model_ports.tsv
+set status [catch {exec python3 [file join [file dirname [info script]] model_vs_flat.py] --level top \
+  --corner $corner --model $out/model_ports.tsv --flat $flat_ports --out $out/model_vs_flat.txt \
+  --untimed {*}$untimed_ports} comparison]
+regsub {\n?child process exited abnormally$} $comparison "" comparison
+foreach line [split [string trim $comparison] "\n"] {
+  lappend lines $line
+  if {[string match FAIL* $line]} {
+    incr failed
+  }
+}
+if {$status && ![string match *FAIL* $comparison]} {
+  error "model_vs_flat.py ended without a verdict: $comparison"
+}
+puts $comparison
 
 # ANTENNA DATA
 # The abstract's antenna areas, as the chip's own antenna check reads them. This rewires two pins of

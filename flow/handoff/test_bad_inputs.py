@@ -20,15 +20,18 @@ def read_back(tmp_path, lef, chip):
            "HANDOFF_LEFS": f"{PLATFORM / 'lef/sg13g2_tech.lef'} {PLATFORM / 'lef/sg13g2_stdcell.lef'} {CASES / lef}",
            "HANDOFF_LIBERTY": f"{SLOW_CELLS} {CASES / 'xbr_top.lib'}",
            "HANDOFF_CHIP": str(CASES / chip), "HANDOFF_CHIP_SDC": str(CASES / "chip.sdc"),
-           "HANDOFF_LINK_SDC": str(CASES / "xbr_top_func_slow.sdc")}
+           "HANDOFF_LINK_SDC": str(CASES / "xbr_top_func_slow.sdc"),
+           "HANDOFF_FLAT_PORTS": str(CASES / "flat_ports.tsv")}
     return run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(HANDOFF / "read_back.tcl")], env)
 
 
 # The small abstract leaves link0_ready out of its model, puts it inside the block, covers the
-# clock root pin on TopMetal1 and TopMetal2, and carries no antenna data.
+# clock root pin on TopMetal1 and TopMetal2, and carries no antenna data. Its model reads better
+# than the flat figures at link0_rx_valid.
 def test_read_back_fails_on_small_abstract(tmp_path):
     status, text = read_back(tmp_path, "xbr_top.lef", "chip.v")
     assert status == 1, text
+    assert "FAIL top model at slow: link_inputs setup: link0_rx_valid reads" in text
     assert "FAIL 4 signal pins in the abstract, 1 without a port in the model link0_ready" in text
     assert "FAIL 1 signal pins off the edge link0_ready" in text
     assert "FAIL clk root pin closed in" in text
@@ -47,6 +50,45 @@ def test_read_back_fails_on_narrow_corridor_and_small_diffusion(tmp_path):
     assert "PASS antenna: 200.0 um of Metal3 on input link0_rx_valid alone" in text
     assert ("FAIL antenna: 200.0 um of Metal3 on input link1_rx_valid (gate 0.1 um2): 1 violation without output "
             "link0_tx_valid, 1 with its diffusion of 0.1 um2") in text
+
+
+# The model reads 0.311 ns better than flat timing at link0_rx_valid (setup) and 0.045 ns at
+# link0_tx_valid (hold), and gives clkstop[0] no hold arc. link0_rx_data[0] is 2 ps better, inside
+# the tolerance.
+def test_model_against_flat_fails_where_model_reads_better(tmp_path):
+    command = ["python3", str(HANDOFF / "model_vs_flat.py"), "--level", "top", "--corner", "slow",
+               "--flat", str(CASES / "flat_ports_small.tsv")]
+    status, text = run(command + ["--model", str(CASES / "model_ports.tsv"), "--out", str(tmp_path / "bad.txt")])
+    assert status == 1, text
+    assert "FAIL top model at slow: link_inputs setup: link0_rx_valid reads 0.311 ns better" in text
+    assert "FAIL top model at slow: link_outputs hold: link0_tx_valid reads 0.045 ns better" in text
+    assert "FAIL top model at slow: clock_stop hold: 1 ports timed flat but not through the model" in text
+    assert "link0_rx_data" not in "".join(line for line in text.splitlines() if line.startswith("FAIL"))
+    status, text = run(command + ["--model", str(CASES / "flat_ports_small.tsv"), "--out", str(tmp_path / "good.txt")])
+    assert status == 0 and "PASS top model at slow" in text, text
+
+
+# The same small tables calibrate a small model: link0_rx_valid gets 0.311 + 0.005 ns on its setup
+# values, and the arc of link0_tx_valid moves 0.045 / 0.95 ns earlier, which its setup slack allows.
+# In calibrate_ports.tsv link0_rx_data[0] reads 0.040 ns better for setup, but the small model has
+# no such pin, and clkstop[0] reads 0.055 ns better for hold with only 0.008 ns of setup to give and
+# no clock-to-output arc to move.
+def test_calibration_fails_where_no_arc_takes_the_margin(tmp_path):
+    model = tmp_path / "xbr_top_slow.lib"
+    model.write_text((CASES / "calibrate_model.lib").read_text())
+    command = ["python3", str(HANDOFF / "calibrate_model.py"), "--level", "top", "--corner", "slow",
+               "--model", str(model), "--flat-slacks", str(CASES / "flat_ports_small.tsv"),
+               "--out", str(tmp_path / "margins.tsv")]
+    status, text = run(command + ["--model-slacks", str(CASES / "model_ports.tsv")])
+    assert status == 0, text
+    edited = model.read_text()
+    assert edited.count('values("-3.18400");') == 2
+    assert edited.count('values("6.25260,6.35260");') == 2
+    status, text = run(command + ["--model-slacks", str(CASES / "calibrate_ports.tsv")])
+    assert status == 1, text
+    assert "output clkstop[0] needs 0.054 ns earlier for hold, which setup does not allow" in text
+    assert ("FAIL top model calibration at slow: 2 pins have no arc to take their margin "
+            "['clkstop[0]', 'link0_rx_data[0]']") in text
 
 
 # layouts.py writes a top that places tile 1 at R0 and holds an older tile layout.

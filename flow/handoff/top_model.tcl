@@ -51,3 +51,14 @@ if {$count != 2} {
 set model [open $model_file w]
 puts -nonewline $model $text
 close $model
+
+# OCV MARGINS AND PIN LIMITS
+# Last, because input_margins leaves the derates off.
+source [file join [file dirname [info script]] model_margins.tcl]
+set boundary $::env(HANDOFF_SCRATCH)/xbr_top_boundary_$corner.tsv
+write_boundary $boundary [input_margins]
+if {[catch {exec python3 [file join [file dirname [info script]] edit_model.py] --model $model_file \
+              --boundary $boundary --liberty {*}$::env(OWN_LIBERTY)} result]} {
+  error "model: edit_model.py failed on $model_file: $result"
+}
+puts $result

@@ -98,6 +98,12 @@ set_input_delay {*}$core_outside -max 3.0 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 3.0 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+# The chip may take the chain ends on the link blocks' clock, as the integration notes' chip
+# constraints do, where they missed hold by 0.071 ns at fast in release 1.0. The flow asks them the
+# same extra hold as the link outputs.
+if {[info exists ::env(TEST_PINS_FREE)] && [info exists ::env(LINK_OUTPUT_HOLD_NS)]} {
+  set_output_delay {*}$core_outside -min [expr {-$::env(LINK_OUTPUT_HOLD_NS)}] $core_scan_outputs
+}
 set_input_delay {*}$apb_outside -max 3.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay {*}$apb_outside -max 3.0 [get_ports {scan_out[10]}]

@@ -46,3 +46,17 @@ if {$corner eq "slow"} {
   puts -nonewline $lef $text
   close $lef
 }
+
+# OCV MARGINS AND PIN LIMITS
+# The same edits as the top's model gets, described in flow/handoff/model_margins.tcl. They change
+# the view that the top's flow and sign-off time the tiles with. Last, because input_margins leaves
+# the derates off.
+source [file join [file dirname [info script]] ../handoff/model_margins.tcl]
+set boundary $::env(RESULTS_DIR)/xbr_tile_boundary_$corner.tsv
+write_boundary $boundary [input_margins]
+if {[catch {exec python3 [file join [file dirname [info script]] ../handoff/edit_model.py] \
+              --model $::env(RESULTS_DIR)/xbr_tile_$corner.lib --boundary $boundary \
+              --liberty {*}$::env([string toupper $corner]_LIB_FILES)} result]} {
+  error "views: edit_model.py failed on xbr_tile_$corner.lib: $result"
+}
+puts $result
