@@ -21,3 +21,4 @@ SG13G2 at 117.5 MHz.
    units/registers
    units/clock_stop
    own_checks
+   release_notes

@@ -15,7 +15,7 @@ add_pdn_stripe -grid top_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top_grid -layer TopMetal1 -width $::top_strap_width -spacing $::top_strap_spacing \
   -pitch $::top_strap_pitch -offset $::top_strap_offset
 # The chip feeds the TopMetal2 straps at the die edge only, so their width is set by the drop along
-# them (Specification, Power grid). The offset keeps their centre lines where the 2.2 um straps had them.
+# them (Specification, Budgets).
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width 10.0 -pitch 75.6 -offset 9.7
 add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,86 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL of release 1.0 (frozen at commit 9fcad93) and
+changes the flow, the hand-off views, the project's own checks and the
+documents. It answers a read of the release 1.0 hand-off as the chip team will
+use it: how the chip feeds the block, how its timing views behave under the
+chip's own analysis, what the abstract lets a chip router do, and what the
+chip's fill must know. Every figure in the 1.1 column comes from the release
+run (``runs/signoff_1_1.rst``), and every 1.0 figure from the release 1.0
+closing run (``runs/signoff_1_0.rst``) unless it names another run.
+
+Supply feed
+~~~~~~~~~~~
+
+Release 1.0 was signed off with every top strap fed along its whole length,
+the sign-off command's default. The chip can join our TopMetal2 straps only at
+the die edge, and fed there the 2.2 um straps dropped 2.60% at the top alone
+(``runs/top/supply_feed.rst``). The straps are now 10 um wide, the top's
+sign-off is fed at the strap ends and the tile's where the top's straps cross
+its TopMetal1 stripes (``signoff/power_sources.py``). The integration notes
+state what the chip must connect.
+
+Tile grid
+~~~~~~~~~
+
+The tile's Metal5 straps now lie over Metal1 rails of their own net and join
+them through Via1 to Via4 stacks every 18.9 um, so the band's grid is rails,
+straps and stripes. The rails under no strap keep their direct stacks to
+TopMetal1, since no strap crosses them.
+
+Clock wiring
+~~~~~~~~~~~~
+
+RELEASE11_CLOCK
+
+Timing views
+~~~~~~~~~~~~
+
+* The read-back applies the chip's own 5% OCV and compares every port of the
+  top model, and every tile pin in place, with flat timing under the same
+  constraints at slow, typical and fast.
+* The hand-off models carry the derates' cost on their input checks and then
+  the measured difference from flat timing as margin, so that no top port
+  reads better than flat timing by more than 5 ps.
+* Model pins carry max_transition and max_capacitance.
+* Every hand-off SDC, the tile's budgets included, ships as plain commands and
+  is read back. The top's functional SDC ships once per corner with the link
+  blocks' clock ``link_clk`` at that corner's latency.
+* The flow asks 0.70 ns of extra hold at the link outputs and scan chain ends
+  (0.35 ns at the link outputs in 1.0), so that every link port passes for a
+  link tree of 0.43 to 0.50 of the slow 5.1 ns at the fast corner.
+* The top's SDCs set the cells' fanout limit of 8 on the design, since the
+  tile models carry none and a tile output drove 17 spine gates in 1.0.
+
+Abstract
+~~~~~~~~
+
+The top abstract obstructs TopMetal2 over the whole block except the supply
+straps, their bands to the die edge and one corridor to the clock root pin,
+checked with the technology LEF's TopMetal2 width and spacing. Both abstracts'
+pins carry antenna gate and diffusion areas, and the read-back runs the
+antenna check on chip nets to one input and one output.
+
+Own checks
+~~~~~~~~~~
+
+Flat timing now fails on slew, capacitance and fanout at every corner and
+mode, and gives the range of link insertion over which every link port
+passes. ``make own-density`` reports each layer's lowest and highest window
+density on the merged GDS. The strict antenna check has a committed failing
+layout in ``tests/cases/antenna_strict``.
+
+Figures
+~~~~~~~
+
+RELEASE11_TABLE
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9ac81e7, the first design signed off at both levels
+(``runs/signoff_1_0.rst``).
