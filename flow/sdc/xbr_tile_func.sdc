@@ -34,6 +34,12 @@ set_input_delay {*}$outside -max 3.5 $link_inputs
 set_input_delay {*}$outside -min 0.0 $link_inputs
 set_output_delay {*}$outside -max 3.5 $link_outputs
 set_output_delay {*}$outside -min 0.0 $link_outputs
+# The link blocks' tree may land up to half of the slow insertion late at the fast corner, so the
+# flow asks the link outputs for extra hold and repair puts the delay inside the tile, where the top
+# would have needed about twice its hold buffers (12% of its cells) for it. Flat timing judges it.
+if {[info exists ::env(TEST_PINS_FREE)] && [info exists ::env(LINK_OUTPUT_HOLD_NS)]} {
+  set_output_delay {*}$outside -min [expr {-$::env(LINK_OUTPUT_HOLD_NS)}] $link_outputs
+}
 
 # SPINE PORTS
 # Tile logic gets 2.5 ns of the cycle on a boundary path, so the spine side gets 8.51 - 0.25 - 2.5.

@@ -66,6 +66,8 @@ export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Extra hold at the link outputs (flow/sdc/xbr_tile_func.sdc), as the top asks at its ports
+export LINK_OUTPUT_HOLD_NS = 0.70
 export SETUP_SLACK_MARGIN = 0.0
 
 # GLOBAL ROUTE

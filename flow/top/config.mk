@@ -72,7 +72,9 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # 0.35 ns left link output hold at +0.130 ns at the fast corner in flat timing of release 1.0, so a
 # link tree later than 2.30 ns there missed. 0.35 ns more covers trees up to about 2.6 ns, and the
-# link outputs had 2.9 ns of setup slack at slow to spend on it.
+# link outputs had 2.9 ns of setup slack at slow to spend on it. The tile asks the same at its link
+# outputs, so most of the delay sits inside the tiles: asked of the top alone, it doubled the top's
+# hold buffers to 12% of its cell area in a trial.
 export LINK_OUTPUT_HOLD_NS = 0.70
 # The tile-to-matcher paths kept only +0.027 ns in flat timing of the eighth run, and one came out
 # at -0.020 ns in sign-off of a trial with the drawn H-tree, so repair aims 0.1 ns above zero.
@@ -85,7 +87,9 @@ export SETUP_SLACK_MARGIN = 0.1
 export CAP_MARGIN = 50
 # With the stricter antenna model the top gets more diodes, and in a trial with the drawn H-tree
 # ten pins on tile output nets reached 2.55 ns of slew against the 2.507 ns limit in sign-off.
-export SLEW_MARGIN = 50
+# A trial with the drawn root and trunk then left one 664 um crossbar net (nand4_1) at 2.568 ns, so
+# repair keeps slew to 40% of the limit.
+export SLEW_MARGIN = 60
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
