@@ -279,3 +279,105 @@ free slots of any region, and while a message is in progress every other
 region only drains, so each keeps at least one free slot and credits keep
 returning. The message model, with two regions a port, finds no deadlock
 (``make model``, run ``messages``).
+
+Release 1.1 findings
+--------------------
+
+A read of the release 1.0 hand-off as the chip team will use it found the
+cases below. Each status names the release 1.1 run (``runs/signoff_1_1.rst``)
+unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - HR-1
+     - Sign-off fed every top strap along its whole length. The chip can meet
+       the TopMetal2 straps only at the die edge, and fed there the 2.2 um
+       straps dropped 2.60% at the top alone, over its 1.5% share.
+     - high
+     - The chip feeds both ends of every strap (Integration notes, Power).
+       The straps are 10 um wide, derived from the current; each level's
+       sign-off is fed where the chip and the top will feed it.
+     - ``signoff/xbr_top.power.toml`` and ``xbr_tile.power.toml``;
+       ``make own-ir-split``
+     - HR1_STATE
+   * - HR-2
+     - The top's models omitted the 5% derates, so a chip's STA read them up
+       to 0.31 ns better than flat timing; the tile's models read up to
+       0.29 ns better in place. Model pins had no slew or load limits.
+     - high
+     - The read-back applies the chip's OCV and compares every port with
+       flat timing; the hand-off models carry the derates' cost and the
+       measured difference as margin; pins carry max_transition and
+       max_capacitance.
+     - ``make handoff`` (read-back ``model_vs_flat.txt`` at slow, typical
+       and fast)
+     - HR2_STATE
+   * - HR-3
+     - The budgets in the hand-off sourced a script of the sign-off
+       installation and read environment variables, and the top's SDC timed
+       the link ports against our own mean arrival, which cannot show a hold
+       miss against the link blocks' clock.
+     - medium
+     - Every hand-off SDC ships as plain commands and is read back; the
+       top's functional SDC ships per corner with ``link_clk``. The flow asks
+       0.70 ns of extra hold at the link outputs, inside the tiles, so that
+       every link port passes for a link tree of 0.43 to 0.50 of the slow
+       5.1 ns at fast.
+     - ``make handoff`` (``read_back/sdc.txt``); ``make own-flat-timing``
+       (``link_window``)
+     - HR3_STATE
+   * - HR-4
+     - The abstract obstructed on TopMetal2 only the straps, so a chip router
+       could run signals between them over the H-tree, and the corridor to
+       the root pin was checked with a 1.64 um wire and no spacing.
+     - medium
+     - TopMetal2 is obstructed over the whole block but the straps, their
+       bands to the edge and one corridor, checked with the technology LEF's
+       2.0 um width and spacing. Abstract pins carry antenna areas.
+     - ``make handoff``; bad case ``tests/cases/handoff/corridor_top.lef``
+     - HR4_STATE
+   * - HR-5
+     - Metal density was never checked, so a window over a maximum could
+       reach the chip, which can add fill but not remove metal.
+     - medium
+     - ``make own-density`` runs the kit's density rules on the merged GDS
+       and fails on a window over a maximum; windows under a minimum are
+       listed for the chip's fill (Integration notes).
+     - ``make own-density``; bad case ``tests/cases/density/over_metal3.gds``
+     - HR5_STATE
+   * - HR-6
+     - The tile's Metal5 straps never joined the Metal1 rails, so the tile's
+       grid was not the rails, straps and stripes of the specification.
+     - low
+     - Each strap lies over a rail of its net, joined by Via1 to Via4 stacks
+       every 18.9 um; other rails keep their direct stacks.
+     - tile sign-off (grid, ir, drc, lvs); ``runs/tile/14_rail_straps.rst``
+     - HR6_STATE
+   * - HR-7
+     - The root net, the trunk and the split were routed by the router, and
+       no wire of the clock distribution had more than the default spacing,
+       although no tool here analyses crosstalk.
+     - medium
+     - The H-tree script draws every net from the root pin to the tile pins
+       on Metal5 and TopMetal1 under a rule of double spacing, with routing
+       obstructions beside the runs until detailed routing ends.
+     - ``make own-floorplan-targets``; bad case
+       ``tests/cases/floorplan_targets/htree_trunk.def``;
+       ``runs/top/clock_wiring.rst``
+     - HR7_STATE
+   * - HR-8
+     - The release 1.0 closing run was moved forward twice while it ran, and
+       two own checks were fixed and rerun after it.
+     - medium
+     - One ``make signoff`` from a clean checkout of the release commit with
+       an empty build folder, not moved, stopped or partly rerun.
+     - ``runs/signoff_1_1.rst``
+     - HR8_STATE

@@ -826,17 +826,14 @@ leaf arrival is 0.13 ns short of the middle of the 4.6 to 5.1 ns window. It is
 rerun by ``make top-cts``, which starts the clock tree stage again whenever
 the script, the tile's views or the placed top change.
 
-Every clock net from the root pin to the tile pins runs on Metal5
-(horizontal) and TopMetal1 (vertical): the root net, the trunk, the split, the
-two arms and the four tap nets. ``flow/top/htree_wires.tcl`` draws them after
-the last legalization, just before global routing, with the clock rule of the
-specification (Clocks, Clock wiring): wider and at double spacing, with a
-Metal5 routing obstruction beside each run that keeps the router out of that
-space. ``flow/top/htree_release.tcl`` turns them into routed wires and removes
-the obstructions after detailed routing. Each tap net ends in a 3.12 um Metal4
-stub into the tile's clock pin, which lies under the tile's obstruction, and
-every other net drops only into cell pins. The floorplan targets check reads
-every wire of these nets (figures in the release run, ``runs/signoff_1_1.rst``).
+In the closing run's layout the two arms and the four tap nets run on Metal5
+(horizontal) and TopMetal1 (vertical), as ``flow/top/htree_wires.tcl`` draws
+them after the last legalization, just before global routing.
+``flow/top/htree_release.tcl`` turns them into routed wires after detailed
+routing. Each tap net ends in a 3.12 um Metal4 stub into the tile's clock pin,
+which lies under the tile's obstruction. The root net, the trunk and the split
+stay with the router (``runs/top/clock_wiring.rst`` records a trial that drew
+them too).
 
 Not checked
 -----------

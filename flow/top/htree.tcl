@@ -130,10 +130,8 @@ proc mean {values} {
 }
 
 # TRUNK DELAY
-# Delay cells go in until the tiles' mean leaf arrival is within half a buf_2 of the target. Each
-# pass takes the largest step that does not overshoot. A new cell goes in right after the root
-# buffer and west of the cells before it, so that the chain runs west to east toward the trunk's
-# last buffer and each of its wires (htree_wires.tcl) stays between two neighbouring cells.
+# Delay cells go in ahead of the trunk's last buffer until the tiles' mean leaf arrival is within
+# half a buf_2 of the target. Each pass takes the largest step that does not overshoot.
 set ::delay_steps {
   sg13g2_dlygate4sd3_1 0.85
   sg13g2_dlygate4sd2_1 0.45
@@ -164,8 +162,7 @@ while 1 {
   puts [format "htree: trunk pass %d, tile leaves at %.3f ns, target %.3f ns" $count $leaves \
     $::insertion_target]
   if {$cell eq "" || $count >= 12} break
-  set first [lsearch -inline -not [$trunk_start getITerms] [$root_buffer findITerm X]]
-  set added [delay_before $first $cell clk_trunk_delay_$count \
+  set added [delay_before [$trunk_end findITerm A] $cell clk_trunk_delay_$count \
                [expr {$center_x - 6.0 * ($count + 1)}] [expr {$center_y + 3.78}]]
   [[$added findITerm X] getNet] setSigType CLOCK
   incr count

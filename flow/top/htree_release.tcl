@@ -4,59 +4,8 @@ set tech [ord::get_db_tech]
 # H-TREE WIRES TO ROUTED WIRES
 # htree_wires.tcl drew the H-tree as special wires, which both routers leave alone. Extraction,
 # the DEF and the SPEF read only routed wires, so each net gets its route again as a routed wire,
-# from the net's htree_route property, and becomes an ordinary net. The shapes are the same, each
-# layer at the width that the net's clock rule gives it.
-# The property stays, so that a later change that runs the detailed router can hold the nets again.
-proc layer_rule {net layer} {
-  set rule [$net getNonDefaultRule]
-  expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}
-}
-
-proc start_path {encoder net layer {junction ""}} {
-  set rule [layer_rule $net $layer]
-  if {$junction eq ""} {
-    if {$rule eq "NULL"} {
-      $encoder newPath $layer ROUTED
-    } else {
-      $encoder newPath $layer ROUTED $rule
-    }
-  } elseif {$rule eq "NULL"} {
-    $encoder newPath $junction ROUTED
-  } else {
-    $encoder newPath $junction ROUTED $rule
-  }
-}
-
-# KEEP-OUT
-# The obstructions beside the drawn Metal5 runs have served once detailed routing has ended. A
-# routed wire that touches an obstruction counts as a short, so they go now. An obstruction is
-# taken for one of them if it touches a Metal5 shape of a drawn net.
-set runs {}
-foreach net [$block getNets] {
-  if {[odb::dbStringProperty_find $net htree_route] eq "NULL"} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5"} {
-        lappend runs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-set removed 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal5"} continue
-  foreach run $runs {
-    lassign $run x1 y1 x2 y2
-    if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
-      odb::dbObstruction_destroy $obstruction
-      incr removed
-      break
-    }
-  }
-}
-puts "htree release: $removed keep-out obstructions removed"
-
+# from the net's htree_route property, and becomes an ordinary net. The shapes are the same. The
+# property stays, so that a later change that runs the detailed router can hold the nets again.
 set released 0
 foreach net [$block getNets] {
   set route [odb::dbStringProperty_find $net htree_route]
@@ -79,12 +28,12 @@ foreach net [$block getNets] {
         start {
           lassign $step - layer_name x y
           set layer [$tech findLayer $layer_name]
-          start_path $encoder $net $layer
+          $encoder newPath $layer ROUTED
           set junction [$encoder addPoint $x $y]
         }
         from {
           lassign [dict get $points [lindex $step 1]] junction layer x y
-          start_path $encoder $net $layer $junction
+          $encoder newPath $junction ROUTED
         }
         at {
           dict set points [lindex $step 1] [list $junction $layer $x $y]
@@ -99,11 +48,7 @@ foreach net [$block getNets] {
         via {
           set via [$tech findVia [lindex $step 1]]
           set junction [$encoder addTechVia $via]
-          set next [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
-          if {[layer_rule $net $next] ne [layer_rule $net $layer]} {
-            start_path $encoder $net $next $junction
-          }
-          set layer $next
+          set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
         }
         pin {
           lassign $step - inst_name pin_name
@@ -124,10 +69,8 @@ foreach net [$block getNets] {
 
 # A layout whose H-tree was left to the router has nothing to release, and the floorplan targets
 # check then fails it on the layers. A partial set is an error here.
-set drawn [odb::dbIntProperty_find $block htree_nets]
-set expected [expr {$drawn eq "NULL" ? 0 : [$drawn getValue]}]
-if {$released == 0 && $expected == 0} {
+if {$released == 0} {
   puts "htree release: no drawn H-tree nets, the router's wires stand"
-} elseif {$released != $expected} {
-  error "htree release: $released nets with a drawn route, expected $expected"
+} elseif {$released != 6} {
+  error "htree release: $released nets with a drawn route, expected the 2 arms and 4 tap nets"
 }

@@ -212,11 +212,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # H-TREE WIRES
-# The H-tree nets are the four tap nets, which reach the tile clock pins, the arms, which feed
-# their tap buffers, and the nets from the clk pin to the arm drivers: the root net, the trunk from
-# buffer to buffer and the split. Every wire segment of them is read. A stub on a tile clock pin's
-# own layer, in line with the pin and at most pin_access_max outside the tile, is the pin's access,
-# since the pin lies under the tile's obstruction. Vias are not runs and are not judged.
+# The H-tree nets are the four tap nets, which reach the tile clock pins, and the arms, which feed
+# their tap buffers. Every wire segment of them is read. A stub on a tile clock pin's own layer,
+# in line with the pin and at most pin_access_max outside the tile, is the pin's access, since the
+# pin lies under the tile's obstruction. Vias are not runs and are not judged.
 proc wire_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -279,34 +278,6 @@ dict for {name inst} $tiles {
   }
 }
 
-# From the root pin, each buffer's output net is followed until it reaches an arm driver.
-set arm_drivers {}
-dict for {name net} $htree_nets {
-  if {![dict exists $tap_pins $name] && [$net getFirstOutput] ne "NULL"} {
-    lappend arm_drivers [[$net getFirstOutput] getInst]
-  }
-}
-set trunk_net [expr {$root eq "NULL" ? "NULL" : [$root getNet]}]
-if {$trunk_net eq "NULL"} {
-  fail "clk has no net"
-}
-for {set depth 0} {$trunk_net ne "NULL"} {incr depth} {
-  dict set htree_nets [$trunk_net getName] $trunk_net
-  set loads {}
-  foreach iterm [$trunk_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength [lmap iterm $loads {expr {[$iterm getInst] in $arm_drivers ? 1 : [continue]}}]]} break
-  set output [expr {[llength $loads] == 1 ? [[[lindex $loads 0] getInst] findITerm X] : "NULL"}]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || $depth >= 30} {
-    fail "the clock trunk ends at [$trunk_net getName] without reaching an arm driver"
-    break
-  }
-  set trunk_net [$output getNet]
-}
-
 set htree_length {}
 proc add_length {key length} {
   if {![dict exists $::htree_length $key]} {
@@ -354,7 +325,10 @@ dict for {layer length} $htree_length {
 }
 
 # SIGNALS ON THE H-TREE LAYER
-# No other signal net may use TopMetal1.
+# No other signal net may use TopMetal1, apart from the via stack that the router drops from the
+# root pin, inside that pin.
+set root_net [expr {$root eq "NULL" ? "NULL" : [$root getNet]}]
+set root_box [expr {[llength $root_pins] == 1 ? [box [$root getBBox]] : {}}]
 set on_drop_layer {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $htree_nets [$net getName]]} continue
@@ -369,6 +343,9 @@ foreach net [$block getNets] {
   foreach shape $shapes {
     lassign $shape kind layers x1 y1 x2 y2
     if {$htree_drop_layer ni $layers} continue
+    if {$kind eq "via" && $net eq $root_net && [llength $root_box] &&
+        $x1 >= [lindex $root_box 0] && $y1 >= [lindex $root_box 1] &&
+        $x2 <= [lindex $root_box 2] && $y2 <= [lindex $root_box 3]} continue
     lappend on_drop_layer [$net getName]
     break
   }

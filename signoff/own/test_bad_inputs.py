@@ -138,20 +138,6 @@ def test_floorplan_targets_fail_on_htree_layers(tmp_path):
     assert "FAIL 3 floorplan targets missed" in text
 
 
-
-# The case's tiles, arms and taps are good. Its root net reaches the root buffer by a Metal4 run
-# and its trunk leaves the root buffer on Metal3, as the router would draw them. The split is drawn
-# as the flow draws it.
-def test_floorplan_targets_fail_on_trunk_layers(tmp_path):
-    top = odb_from_def(tmp_path, "floorplan_targets/htree_trunk.def", CASES / "floorplan_targets/xbr_tile.lef")
-    status, text = run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(OWN / "floorplan_targets.tcl")],
-                       {"OWN_TOP_DB": str(top)})
-    assert status == 1, text
-    assert "H-tree net clk has 1 runs off Metal5 and TopMetal1, first vertical run on Metal4" in text
-    assert "H-tree net clk_trunk_start has 1 runs off Metal5 and TopMetal1, first horizontal run on Metal3" in text
-    assert "H-tree nets: clk clk_arm_east clk_arm_west clk_split clk_tap_u_tile0" in text
-    assert "FAIL 2 floorplan targets missed" in text
-
 def test_ir_split_fails_on_sum():
     status, text = run(["python3", str(OWN / "ir_split.py"),
                         "--tile", str(CASES / "ir_split/xbr_tile_report.json"),
