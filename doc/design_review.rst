@@ -307,7 +307,7 @@ unless it says otherwise.
        sign-off is fed where the chip and the top will feed it.
      - ``signoff/xbr_top.power.toml`` and ``xbr_tile.power.toml``;
        ``make own-ir-split``
-     - HR1_STATE
+     - fixed: top 0.265%, tile 0.069%, both 0.33% fed so (the 2.2 um straps gave 2.60% at the top)
    * - HR-2
      - The top's models omitted the 5% derates, so a chip's STA read them up
        to 0.31 ns better than flat timing; the tile's models read up to
@@ -319,7 +319,7 @@ unless it says otherwise.
        max_capacitance.
      - ``make handoff`` (read-back ``model_vs_flat.txt`` at slow, typical
        and fast)
-     - HR2_STATE
+     - partly open: the top models read no port better than flat timing beyond 5 ps at slow and typical, one by 0.008 ns at fast; the tile models in place still read up to 0.041 ns better, and the top model 0.008 ns at ``apb_ready`` at fast (three attempts, ``runs/top/timing_models.rst``)
    * - HR-3
      - The budgets in the hand-off sourced a script of the sign-off
        installation and read environment variables, and the top's SDC timed
@@ -333,7 +333,7 @@ unless it says otherwise.
        5.1 ns at fast.
      - ``make handoff`` (``read_back/sdc.txt``); ``make own-flat-timing``
        (``link_window``)
-     - HR3_STATE
+     - fixed: every SDC read back in plain commands; link window at fast 1.882 to 2.643 ns, link output hold +0.500 ns at fast
    * - HR-4
      - The abstract obstructed on TopMetal2 only the straps, so a chip router
        could run signals between them over the H-tree, and the corridor to
@@ -343,7 +343,7 @@ unless it says otherwise.
        bands to the edge and one corridor, checked with the technology LEF's
        2.0 um width and spacing. Abstract pins carry antenna areas.
      - ``make handoff``; bad case ``tests/cases/handoff/corridor_top.lef``
-     - HR4_STATE
+     - fixed in the hand-off rebuilt after the run (``runs/signoff_1_1.rst``, Hand-off)
    * - HR-5
      - Metal density was never checked, so a window over a maximum could
        reach the chip, which can add fill but not remove metal.
@@ -352,7 +352,7 @@ unless it says otherwise.
        and fails on a window over a maximum; windows under a minimum are
        listed for the chip's fill (Integration notes).
      - ``make own-density``; bad case ``tests/cases/density/over_metal3.gds``
-     - HR5_STATE
+     - fixed: no window over a maximum; 12 figures under a minimum listed for the chip
    * - HR-6
      - The tile's Metal5 straps never joined the Metal1 rails, so the tile's
        grid was not the rails, straps and stripes of the specification.
@@ -360,7 +360,7 @@ unless it says otherwise.
      - Each strap lies over a rail of its net, joined by Via1 to Via4 stacks
        every 18.9 um; other rails keep their direct stacks.
      - tile sign-off (grid, ir, drc, lvs); ``runs/tile/14_rail_straps.rst``
-     - HR6_STATE
+     - fixed: tile IR 0.069%, grid, DRC and LVS pass; rails under no strap keep their stacks
    * - HR-7
      - The root net, the trunk and the split were routed by the router, and
        no wire of the clock distribution had more than the default spacing,
@@ -372,7 +372,7 @@ unless it says otherwise.
      - ``make own-floorplan-targets``; bad case
        ``tests/cases/floorplan_targets/htree_trunk.def``;
        ``runs/top/clock_wiring.rst``
-     - HR7_STATE
+     - open: drawn and routed clean in a trial, but on the release placement the trunk search found no clear route, so the release keeps the 1.0 wiring
    * - HR-8
      - The release 1.0 closing run was moved forward twice while it ran, and
        two own checks were fixed and rerun after it.
@@ -380,4 +380,4 @@ unless it says otherwise.
      - One ``make signoff`` from a clean checkout of the release commit with
        an empty build folder, not moved, stopped or partly rerun.
      - ``runs/signoff_1_1.rst``
-     - HR8_STATE
+     - done, with the top failing hold by 0.020 ns at one endpoint and 12 strict antenna markers (``signoff/pending``)

@@ -655,21 +655,21 @@ this budget.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop, bench workload, typical
+   * - Static IR drop, bench workload, typical (sign-off runs)
      - Release 1.0, every strap fed along its length
-     - Release 1.1, fed as above
+     - Release 1.1 run, fed as above
      - Share
    * - tile
      - 0.071%
-     - RELEASE11_TILE_IR
+     - 0.069%
      - 1.5%
    * - top
      - 0.121%
-     - RELEASE11_TOP_IR
+     - 0.265%
      - 1.5%
    * - both levels
      - 0.19%
-     - RELEASE11_BOTH_IR
+     - 0.33%
      - 3%
 
 With the release 1.0 straps of 2.2 um fed at their ends, the sign-off's solver

@@ -35,7 +35,12 @@ TopMetal1, since no strap crosses them.
 Clock wiring
 ~~~~~~~~~~~~
 
-RELEASE11_CLOCK
+The clock wiring is that of release 1.0: the H-tree arms and the tap nets are
+drawn, and the root net, the trunk and the split are routed by the router. A
+trial drew every net from the root pin under a clock rule of double spacing
+and routed clean (``runs/top/clock_wiring.rst``), but on the release placement
+the trunk search found no clear route, and the first release run stopped
+there. That item stays open.
 
 Timing views
 ~~~~~~~~~~~~
@@ -50,9 +55,10 @@ Timing views
 * Every hand-off SDC, the tile's budgets included, ships as plain commands and
   is read back. The top's functional SDC ships once per corner with the link
   blocks' clock ``link_clk`` at that corner's latency.
-* The flow asks 0.70 ns of extra hold at the link outputs and scan chain ends
-  (0.35 ns at the link outputs in 1.0), so that every link port passes for a
-  link tree of 0.43 to 0.50 of the slow 5.1 ns at the fast corner.
+* The flow asks 0.70 ns of extra hold at the link outputs (0.35 ns in 1.0),
+  in the tile's SDC as well as the top's, so that the delay lands inside the
+  tiles, and at the scan chain ends. Every link port then passes for a link
+  tree of 0.43 to 0.50 of the slow 5.1 ns at the fast corner.
 * The top's SDCs set the cells' fanout limit of 8 on the design, since the
   tile models carry none and a tile output drove 17 spine gates in 1.0.
 
@@ -77,7 +83,50 @@ layout in ``tests/cases/antenna_strict``.
 Figures
 ~~~~~~~
 
-RELEASE11_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - tile sign-off
+     - PASS, 28 checks
+     - PASS, 29 checks (30 with ``--release``)
+   * - top sign-off
+     - PASS, 29 checks
+     - FAIL: hold -0.020 ns at one endpoint, 29 checks pass
+   * - top IR drop, fed at the strap ends
+     - 2.60% (trial on the 1.0 layout)
+     - 0.265%
+   * - IR drop, tile / both levels
+     - 0.071% / 0.19%
+     - 0.069% / 0.33%
+   * - top model against flat timing, worst port
+     - 0.31 ns better (link inputs)
+     - 0.008 ns better (``apb_ready``, fast); tile models in place up to 0.041 ns
+   * - link insertion window at fast
+     - 1.942 to 2.295 ns
+     - 1.882 to 2.643 ns
+   * - hold buffers, tile / top / flat
+     - 1.95 / 6.20 / 2.43%
+     - 3.72 / 2.27 / 3.56%
+   * - flat setup at slow / hold at fast
+     - +0.189 / +0.044 ns
+     - +0.055 / +0.006 ns
+   * - pins over slew, capacitance or fanout, flat
+     - 2 over the fanout limit (not checked then)
+     - 0
+   * - metal windows over a maximum density
+     - not checked
+     - 0
+   * - strict antenna markers
+     - 0
+     - 12, one tile net at 219.4
+
+Setup margin fell at both levels: the tile's with about 116 more repair buffers
+after global routing, the top's and the flat figure with the extra link hold
+and the wider slew margin. The top's hold miss and the tile net's antenna
+ratio are open (``signoff/pending``).
 
 Release 1.0
 -----------

@@ -691,9 +691,11 @@ Budgets
      - fed at both ends only, a strap of width W drops about I R / 8 at its
        middle, with R = 0.0145 ohm x 3,458 um / W. The top's 234 mW at 1.2 V
        is 195 mA a net over 38 straps, 5.1 mA each. The sign-off's solver on
-       the release 1.0 layout, fed so, gives 2.60, 1.29 and 1.05% on ``VDD``
-       at 2.2, 6 and 8 um, which fits 0.46% + 4.7% um / W. At 10 um that is
-       0.93%, leaving a third of the top's 1.5% for its other drops
+       the release 1.0 layout, fed so, gives 2.60% on ``VDD`` at 2.2 um, and
+       with the straps widened in the solver's own session 1.29 and 1.05% at
+       6 and 8 um, which fits 0.46% + 4.7% um / W, about 0.93% at 10 um. The
+       routed 10 um straps drop 0.265% (release 1.1 run), so that session's
+       widened shapes joined the rest worse than drawn ones do
 
 The link port figures are worst cases at the slow corner with our registers at
 the ends of the insertion range. The first full pass of the flat timing script

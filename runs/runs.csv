@@ -30,3 +30,5 @@ top-eco-8,xbr_top,44007f9,eco,0.027,0.0,0.042,0,0,205275,"slacks from flat timin
 tile-route-4,xbr_tile,a32bc42,signoff,0.393,0.0,0.044,0,0,444460,"370-row core, band straps, capture registers at B_DOUT, stricter antenna model (633 nets repaired at global route), hold ECO of six delay cells; 52.0% routed; sign-off passes but for goals (stale pending row) and record (runs/tile/13_rebuild.rst)"
 top-grt-9,xbr_top,0b59ea6,grt,,,,318,,,"first top of the 370-row tile at placement density 0.60: global routing overflowed 318 edges at the spine center after 30 extra iterations"
 top-route-9,xbr_top,64840eb,route,0.238,0.0,0.090,0,0,,"density 0.50, H-tree drawn on Metal5 and TopMetal1, spine leaves balanced (110 buffers); sign-off parasitics and slack; flat setup +0.189, insertion 4.781 to 5.027 ns, skew 0.418 ns, taps 2.7 ps (runs/top/rebuild.rst)"
+tile-route-5,xbr_tile,9febafe,signoff,0.300,0.0,0.044,0,0,453228,"release 1.1 run: straps over the rails, link output hold asked in the tile, fed at the top straps' crossings; SIGNOFF PASS, 29 checks; IR 0.069%"
+top-route-10,xbr_top,9febafe,signoff,0.109,0.0,-0.020,0,0,221086,"release 1.1 run: 10 um TopMetal2 straps fed at their ends (IR 0.265%), fanout 8, SLEW_MARGIN 60; SIGNOFF FAIL on one hold endpoint (scan_in[8]); flat +0.055/+0.006 ns"

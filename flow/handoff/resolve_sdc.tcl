@@ -25,8 +25,8 @@ proc unplain_lines {path} {
     set_ideal_network set_input_delay set_input_transition set_load set_max_capacitance set_max_delay
     set_max_fanout set_max_transition set_min_delay set_multicycle_path set_output_delay
     set_propagated_clock set_sense set_timing_derate set_units set_wire_load_model}
-  set queries {all_clocks all_inputs all_outputs get_cells get_clocks get_lib_cells get_lib_pins get_nets
-    get_pins get_ports list}
+  set queries {all_clocks all_inputs all_outputs current_design get_cells get_clocks get_lib_cells get_lib_pins
+    get_nets get_pins get_ports list}
   set query "\\\[(?:[join $queries |])(?: \[^\]\[\$;\"\\\\\]*)?\\\]"
   set file [open [input_file $path]]
   set lines [split [read $file] "\n"]

@@ -122,6 +122,17 @@ def test_sdc_read_back_fails_on_lost_reference(tmp_path):
     assert "FAIL handoff/tile_resolved_bad.sdc read back" in text
 
 
+# The budgets as written, a design-wide fanout limit among them, read back as plain commands.
+def test_sdc_read_back_passes_on_written_file(tmp_path):
+    status, text = resolve(tmp_path)
+    assert status == 0, text
+    written = tmp_path / "xbr_tile_func.sdc"
+    assert "set_max_fanout 8.0000 [current_design]" in written.read_text()
+    status, text = resolve(tmp_path, {"HANDOFF_RESOLVED": str(written)})
+    assert status == 0, text
+    assert "read back, plain commands" in text
+
+
 # The same budgets, with the input delay as an expression, time the design alike but are not plain.
 def test_sdc_read_back_fails_on_unplain_line(tmp_path):
     status, text = resolve(tmp_path)

@@ -9,49 +9,57 @@ matcher, clock-stop aggregation and the APB3 register block on its own clock.
 
 <img src="runs/top/routed.png" width="360" alt="Routed top level: four tiles around the spine, with the H-tree in red">
 
-Release 1.0 is commit 9ac81e7. Both levels give SIGNOFF PASS in the closing
-`make signoff` from a clean checkout with an empty build folder, and in
-`signoff run --release`. Every check of the project's own passes on the same
-build. `signoff/pending` is empty. The record of that run, with the verdict
-lines, wall time and what had to be run again, is `runs/signoff_1_0.rst`.
+Release 1.1 is commit 9febafe. Its `make signoff`, from a clean checkout with
+an empty build folder and not moved, stopped or partly rerun, took 1 h 50 min
+(`runs/signoff_1_1.rst`). The tile gives SIGNOFF PASS there and in `signoff
+run --release`. The top does not: one scan input path misses hold by
+0.020 ns at the fast corner, so release 1.1 is **not signed off** at the top.
+In the same run the strict antenna deck marked one tile net, and the hand-off
+stopped on a fault of its own SDC check. That was mended after the run and the
+hand-off rebuilt from the same build, where its read-back still fails on the
+timing models. These items stand in `signoff/pending`, which is the project's
+only list of open items (sign-off refuses a second one). Release 1.0 is commit 9ac81e7, signed off at both
+levels (`runs/signoff_1_0.rst`). `doc/release_notes.rst` gives what changed.
 
 ## Targets and results
 
-Every figure below comes from the closing run (`runs/signoff_1_0.rst`): the
-sign-off rows from `signoff run` at each level, the flat rows from
-`make own-checks` on the netlists and parasitics of those two runs. The
-antenna deck was run again on the same build after a fix to its script's
-report path (commit a3c5fe7).
+Every figure below comes from the release 1.1 run (`runs/signoff_1_1.rst`):
+the sign-off rows from `signoff run` at each level, the flat rows from `make
+own-checks` on the netlists and parasitics of those two runs.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
-| Throughput, uniform random 8-flit messages (bench, lowest port) | at least 85% | 91.3% (seed 1; 90.9 to 91.7% over seeds 1 to 16) | bench `workload`, both levels |
+| Throughput, uniform random 8-flit messages (bench, lowest port) | at least 85% | 91.3% | bench `workload`, both levels |
 | First flit, input register to output port register | at most 14 cycles | 11 | bench `latency` |
 | Egress threshold to clock stop | at most 5 cycles | 3 | bench `latency` |
 | Coverage, lines and branches | at least 90% | tile 100%, 99.4%; top 100%, 99.3% | sign-off |
 | Mutants caught, all and control | 85%, 70% | tile 28 and 19 of 30 and 20; top 27 and 19 | sign-off |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | sign-off |
-| Tile setup at slow, hold at fast | slack at least 0 | +0.393 ns, +0.044 ns | tile sign-off |
-| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.238 ns, +0.090 ns | top sign-off |
+| Tile setup at slow, hold at fast | slack at least 0 | +0.300 ns, +0.044 ns | tile sign-off |
+| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.109 ns, **-0.020 ns** (one endpoint) | top sign-off |
 | DRC, LVS, router violations, antennas | none | clean at both levels (tile as a signed-off block at the top) | sign-off |
-| Tile utilization | 52% | 52.0% routed (444,459 um2 of cells and four SRAMs) | tile sign-off |
+| Tile utilization | 52% | 52.4% routed (453,228 um2 of cells and four SRAMs) | tile sign-off |
 | Tile outline | at most 2,040,000 um2 | 1,449.6 x 1,406.16 um, 2,038,370 um2 | tile sign-off, goals |
 | Top outline | at most 9,900,000 um2 | 3,459.84 x 2,857.68 um, 9,887,116 um2 | top sign-off, goals |
-| Flat setup, func, slow | slack at least 0 | +0.189 ns | `make own-flat-timing` |
-| Flat hold, func and shift, slow and fast | slack at least 0 | +0.044 ns (fast, func) | `make own-flat-timing` |
-| Link output hold against the link blocks' clock | slack at least 0 | +0.424 ns slow, +0.130 ns fast | `make own-flat-timing` |
-| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.781 to 5.027 ns | `make own-clock-insertion` |
-| Skew across the flattened design, with derates | at most 0.8 ns | 0.418 ns slow, 0.175 ns fast | `make own-clock-insertion` |
-| Tap arrival spread | at most 60 ps | 2.7 ps slow, 2.5 ps fast | `make own-tap-spread` |
-| Hold buffers, share of cell area | under 10% | tile 1.95%, top 6.20%, flat 2.43% | `make own-hold-buffers` |
+| Flat setup, func, slow | slack at least 0 | +0.055 ns | `make own-flat-timing` |
+| Flat hold, func and shift, slow and fast | slack at least 0 | +0.006 ns (fast) | `make own-flat-timing` |
+| Slew, capacitance and fanout, flat, every corner and mode | within limits | 0 pins over | `make own-flat-timing` |
+| Link insertion window at fast, every link port passing | covers 2.193 to 2.550 ns | 1.882 to 2.643 ns (slow: 4.290 to 6.419 ns) | `make own-flat-timing` |
+| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.705 to 5.048 ns | `make own-clock-insertion` |
+| Skew across the flattened design, with derates | at most 0.8 ns | 0.522 ns slow, 0.208 ns fast | `make own-clock-insertion` |
+| Tap arrival spread | at most 60 ps | 1.8 ps slow, 1.6 ps fast | `make own-tap-spread` |
+| Hold buffers, share of cell area | under 10% | tile 3.72%, top 2.27%, flat 3.56% | `make own-hold-buffers` |
 | H-tree on Metal5 and TopMetal1, no other signal on TopMetal1 | every wire | pass | `make own-floorplan-targets` |
-| Antennas in the merged GDS, kit deck in its stricter form | no marker | 0 markers | `make own-antenna-strict` |
+| Metal density, merged GDS | no window over a maximum | none over; 12 figures under a minimum, left to the chip's fill | `make own-density` |
+| Antennas in the merged GDS, kit deck in its stricter form | no marker | **12 markers** on one tile net, ratio 219.4 | `make own-antenna-strict` |
 | Scan shift through all 11 chains of the final netlists | every chain shifts | 17,986 flops pass | `make own-scan-shift` |
-| Static IR drop, each level and both together | 1.5% each, 3% together | tile 0.07%, top 0.12%, together 0.19% | sign-off, `make own-ir-split` |
+| Static IR drop, fed at the strap ends and crossings | 1.5% each, 3% together | tile 0.07%, top 0.26%, together 0.33% | sign-off, `make own-ir-split` |
 
-The IR figures use the sign-off command's default supply sources, every top
-strap. The chip's real bump or pad positions were not modelled (Integration
-notes).
+The top's sign-off is fed at both ends of each TopMetal2 strap and the tile's
+where the top's straps cross its TopMetal1 stripes
+(`signoff/xbr_top.power.toml`, `signoff/xbr_tile.power.toml`, written by
+`signoff/power_sources.py`). The chip must feed the block so (Integration
+notes, Power).
 
 ## Layout of the repository
 
@@ -108,24 +116,32 @@ RTL freeze was declared at commit 9fcad93, and the RTL has not changed since.
 The outlines were cut once after the freeze so that the tile routes at 52%
 (specification, RTL freeze).
 
-Closed in this release: the tile at 52%, the tile's grid with Metal5 straps
-across its logic band, the H-tree drawn on Metal5 and TopMetal1, the SRAM read
-capture registers at their pins, the stricter antenna model in the flow, the
-spine's clock leaves balanced, the throughput window, and the hand-off views.
+Closed in release 1.1: the supply feed at the die edge with 10 um straps, the
+tile's straps over its rails, the chip's OCV and pin limits in the timing
+views, plain hand-off SDCs with the link clock per corner, the link
+insertion window, the top abstract's TopMetal2 obstruction and antenna areas,
+the density check, and a committed failing layout for the strict antenna
+deck. The release notes give the figures before and after.
 
 Listed, not closed:
 
-- the tile's Metal5 straps join the TopMetal1 stripes but not the Metal1
-  rails, which run in the same direction and never cross them; the rails
-  join TopMetal1 by via stacks (`runs/tile/13_rebuild.rst`);
+- top hold at fast: -0.020 ns from `scan_in[8]` to one matcher flop in the
+  release run, where flat timing gives +0.006 ns; a scripted delay-cell ECO
+  stopped at `DRT-0415` (`runs/top/eco_hold.rst`);
+- the strict antenna deck marks one tile net at a ratio of 219.4 against 200;
+- the tile's timing models in place read up to 0.041 ns better than flat
+  timing, since one model serves four placements, and the top model 0.008 ns
+  at `apb_ready` at fast, so the hand-off read-back fails
+  (`runs/top/timing_models.rst`);
 - the root net, the trunk and the split are routed by the router on Metal4
-  and Metal5; the drawn H-tree starts at the split, as the specification
-  defines it;
+  and Metal5; a trial drew them (`runs/top/clock_wiring.rst`), but on the
+  release placement the search found no clear route, so the release keeps the
+  release 1.0 wiring;
+- the rails under no strap keep their own via stacks to TopMetal1, since no
+  Metal5 strap crosses them;
 - two tile mutants and three top mutants survive, each argued in the
   testbench notes;
-- no metal fill is inserted, and neither density nor crosstalk is checked;
-- the top's Liberty models do not carry the 5% derates, so they read better
-  than flat timing (Integration notes).
+- no metal fill is inserted, and no crosstalk analysis is run.
 
 The specification, interface, review table and run records are in `doc/` and
 `runs/`.
