@@ -23,6 +23,15 @@ Each table names the run that gave it. ``make handoff`` writes every view and
 report again from the current build, and the file named beside a figure is
 where it is read.
 
+Release 1.1 changed the layouts (``doc/release_notes.rst``). Its run
+(``runs/signoff_1_1.rst``) gives the figures of the Power section and of the
+README's table. The other tables below still give the figures of the release
+1.0 closing run and its reruns, as each names them, and were not renewed from
+the release 1.1 build; in that build the root corridor row lies at y
+1,422.00 um, and the read-back fails on the timing models (top model 0.008 ns
+better than flat timing at ``apb_ready`` at fast, tile models in place up to
+0.041 ns).
+
 Outline and pins
 ----------------
 
