@@ -68,7 +68,7 @@ read_spef $::env(HANDOFF_SPEF)
 # The top's functional SDC builds the link blocks' virtual clock when LINK_LATENCY_NS is set. Its
 # latency is 5.1 ns at slow and scaled by our own tree's mean insertion at other corners, from the
 # flat timing files, and must be the figure that flat timing itself reported.
-unset -nocomplain ::env(TEST_PINS_FREE) ::env(LINK_LATENCY_NS) ::env(LINK_OUTPUT_HOLD_NS)
+unset -nocomplain ::env(TEST_PINS_FREE) ::env(LINK_LATENCY_NS) ::env(LINK_OUTPUT_HOLD_NS) ::env(PORT_INPUT_HOLD_NS)
 set link_latency ""
 if {[info exists ::env(HANDOFF_INSERTION)]} {
   set link_insertion 5.1                   ;# ns, the link blocks' clock at the slow corner

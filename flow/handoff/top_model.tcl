@@ -16,7 +16,7 @@ puts -nonewline $sdc_file $text
 close $sdc_file
 set ::env(OWN_SDC) $model_sdc
 set ::env(TEST_PINS_FREE) 1
-unset -nocomplain ::env(LINK_LATENCY_NS) ::env(LINK_OUTPUT_HOLD_NS)
+unset -nocomplain ::env(LINK_LATENCY_NS) ::env(LINK_OUTPUT_HOLD_NS) ::env(PORT_INPUT_HOLD_NS)
 
 # DESIGN
 # Both levels flat, one corner a session, each tile copy with its own netlist and parasitics. A

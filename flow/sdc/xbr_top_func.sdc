@@ -106,6 +106,18 @@ if {[info exists ::env(TEST_PINS_FREE)] && [info exists ::env(LINK_OUTPUT_HOLD_N
 }
 set_input_delay {*}$apb_outside -max 3.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[10]}]
+# The scan inputs and the APB inputs reach registers through long port nets, whose hold the flow
+# repairs at global route. In the release 1.1 layout scan_in[8] passed that repair and its 0.1 ns
+# margin, then missed hold at the fast corner by 0.010 ns in the flow's final report and 0.020 ns at
+# sign-off; the chip's constraints read apb_addr[4] at -0.001 ns. The flow alone asks these inputs
+# for PORT_INPUT_HOLD_NS more, which their setup slack (3.9 ns and more at slow) pays for. The scan
+# enable and test mode are left out, since they reach every register.
+if {[info exists ::env(TEST_PINS_FREE)] && [info exists ::env(PORT_INPUT_HOLD_NS)]} {
+  set port_input_hold [expr {-$::env(PORT_INPUT_HOLD_NS)}]
+  set_input_delay {*}$core_outside -min $port_input_hold [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+  set_input_delay {*}$apb_outside -min $port_input_hold [get_ports {scan_in[10]}]
+  set_input_delay {*}$apb_outside -min $port_input_hold $apb_inputs
+}
 set_output_delay {*}$apb_outside -max 3.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[10]}]
 

@@ -76,6 +76,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # outputs, so most of the delay sits inside the tiles: asked of the top alone, it doubled the top's
 # hold buffers to 12% of its cell area in a trial.
 export LINK_OUTPUT_HOLD_NS = 0.70
+# The scan and APB inputs: scan_in[8] passed the global-route repair with its 0.1 ns margin and
+# came out 0.11 ns lower once routed and extracted, -0.020 ns at sign-off of release 1.1. Repair
+# asks these inputs 0.2 ns more (flow/sdc/xbr_top_func.sdc).
+export PORT_INPUT_HOLD_NS = 0.20
 # The tile-to-matcher paths kept only +0.027 ns in flat timing of the eighth run, and one came out
 # at -0.020 ns in sign-off of a trial with the drawn H-tree, so repair aims 0.1 ns above zero.
 export SETUP_SLACK_MARGIN = 0.1
