@@ -3,8 +3,9 @@ TILE_BUILD ?= $(TILE_ROOT)/build/tile
 TILE_CONFIG := $(TILE_ROOT)/flow/tile/config.mk
 TILE_RESULTS = $(TILE_BUILD)/results/ihp-sg13g2/xbr_tile/base
 TILE_TECH_LEF = $(TILE_BUILD)/sg13g2_tech.lef
+TILE_SRAM_LEF = $(TILE_BUILD)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
-	WORK_HOME=$(TILE_BUILD) TECH_LEF=$(TILE_TECH_LEF) NUM_CORES=4
+	WORK_HOME=$(TILE_BUILD) TECH_LEF=$(TILE_TECH_LEF) ADDITIONAL_LEFS=$(TILE_SRAM_LEF) NUM_CORES=4
 TILE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TILE_LEFS = $(TILE_PLATFORM)/lef/sg13g2_tech.lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -21,18 +22,21 @@ TILE_STAGE := $(TILE_ROOT)/scripts/stage.sh
 TILE_SETTINGS := $(TILE_CONFIG) $(TILE_ROOT)/flow/sdc/xbr_tile_func.sdc
 TILE_HOOKS := $(filter-out %/report_timing.tcl %/report_clock.tcl %/report_area.py %/layout_image.py \
 	%/write_views.tcl %/write_abstract.tcl,$(wildcard $(TILE_ROOT)/flow/tile/*.tcl $(TILE_ROOT)/flow/tile/*.py)) \
-	$(TILE_ROOT)/flow/floorplan $(TILE_ROOT)/flow/strict_antenna.py
+	$(TILE_ROOT)/flow/floorplan $(TILE_ROOT)/flow/strict_antenna.py $(TILE_ROOT)/flow/sram_antenna.py
 TILE_RTL := $(wildcard $(TILE_ROOT)/rtl/*.sv)
 
 tile-synth:
-	$(TILE_STAGE) $(TILE_BUILD)/synth.v $(TILE_RTL) $(TILE_SETTINGS) $(TILE_ROOT)/flow/strict_antenna.py -- \
-		$(MAKE) tile-synth-run
+	$(TILE_STAGE) $(TILE_BUILD)/synth.v $(TILE_RTL) $(TILE_SETTINGS) $(TILE_ROOT)/flow/strict_antenna.py \
+		$(TILE_ROOT)/flow/sram_antenna.py -- $(MAKE) tile-synth-run
 
-# The flow reads the kit's technology LEF with the stricter antenna model (flow/strict_antenna.py),
-# from synthesis on, where the flow's first database is made.
+# The flow reads the kit's technology LEF with the stricter antenna model (flow/strict_antenna.py)
+# and the SRAM LEF with the macro's own metal in its gate areas (flow/sram_antenna.py), from
+# synthesis on, where the flow's first database is made.
 tile-synth-run:
 	mkdir -p $(TILE_BUILD)
 	python3 $(TILE_ROOT)/flow/strict_antenna.py --out $(TILE_TECH_LEF)
+	python3 $(TILE_ROOT)/flow/sram_antenna.py --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+		--tech-lef $(TILE_TECH_LEF) --out $(TILE_SRAM_LEF)
 	$(TILE_ORFS) clean_synth
 	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/synth.v
