@@ -307,7 +307,7 @@ unless it says otherwise.
        sign-off is fed where the chip and the top will feed it.
      - ``signoff/xbr_top.power.toml`` and ``xbr_tile.power.toml``;
        ``make own-ir-split``
-     - fixed: top 0.265%, tile 0.069%, both 0.33% fed so (the 2.2 um straps gave 2.60% at the top)
+     - fixed: top 0.277%, tile 0.045%, both 0.32% fed so (the 2.2 um straps gave 2.60% at the top)
    * - HR-2
      - The top's models omitted the 5% derates, so a chip's STA read them up
        to 0.31 ns better than flat timing; the tile's models read up to
@@ -319,7 +319,7 @@ unless it says otherwise.
        max_capacitance.
      - ``make handoff`` (read-back ``model_vs_flat.txt`` at slow, typical
        and fast)
-     - partly open: the top models read no port better than flat timing beyond 5 ps at slow and typical, one by 0.008 ns at fast; the tile models in place still read up to 0.041 ns better, and the top model 0.008 ns at ``apb_ready`` at fast (three attempts, ``runs/top/timing_models.rst``)
+     - partly open: the top model reads 0.018 ns better than flat timing at ``apb_ready`` at slow, whose setup leaves no room to correct it, and the tile models in place up to 0.171 ns; the read-back stops there (three attempts, ``runs/top/timing_models.rst``)
    * - HR-3
      - The budgets in the hand-off sourced a script of the sign-off
        installation and read environment variables, and the top's SDC timed
@@ -333,7 +333,7 @@ unless it says otherwise.
        5.1 ns at fast.
      - ``make handoff`` (``read_back/sdc.txt``); ``make own-flat-timing``
        (``link_window``)
-     - fixed: every SDC read back in plain commands; link window at fast 1.882 to 2.643 ns, link output hold +0.500 ns at fast
+     - fixed: every SDC read back in plain commands; link window at fast 1.879 to 2.602 ns, link output hold +0.459 ns at fast
    * - HR-4
      - The abstract obstructed on TopMetal2 only the straps, so a chip router
        could run signals between them over the H-tree, and the corridor to
@@ -343,7 +343,7 @@ unless it says otherwise.
        bands to the edge and one corridor, checked with the technology LEF's
        2.0 um width and spacing. Abstract pins carry antenna areas.
      - ``make handoff``; bad case ``tests/cases/handoff/corridor_top.lef``
-     - fixed in the hand-off rebuilt after the run (``runs/signoff_1_1.rst``, Hand-off)
+     - fixed: abstract, corridor and antenna cases pass in the release run's read-back
    * - HR-5
      - Metal density was never checked, so a window over a maximum could
        reach the chip, which can add fill but not remove metal.
@@ -360,7 +360,7 @@ unless it says otherwise.
      - Each strap lies over a rail of its net, joined by Via1 to Via4 stacks
        every 18.9 um; other rails keep their direct stacks.
      - tile sign-off (grid, ir, drc, lvs); ``runs/tile/14_rail_straps.rst``
-     - fixed: tile IR 0.069%, grid, DRC and LVS pass; rails under no strap keep their stacks
+     - fixed: tile IR 0.045%, grid, DRC and LVS pass; rails under no strap keep their stacks
    * - HR-7
      - The root net, the trunk and the split were routed by the router, and
        no wire of the clock distribution had more than the default spacing,
@@ -380,4 +380,23 @@ unless it says otherwise.
      - One ``make signoff`` from a clean checkout of the release commit with
        an empty build folder, not moved, stopped or partly rerun.
      - ``runs/signoff_1_1.rst``
-     - done, with the top failing hold by 0.020 ns at one endpoint and 12 strict antenna markers (``signoff/pending``)
+     - done: the release run of commit 87fe2d1 gives SIGNOFF PASS at both levels and passes every own check; the hand-off read-back fails on the models (HR-2). An earlier run (9febafe) failed the top's hold by 0.020 ns (HR-9) and the strict antenna deck (HR-10)
+   * - HR-9
+     - A release run of commit 9febafe missed the top's hold by 0.020 ns at fast from
+       ``scan_in[8]`` to a matcher flop, after the flow's repair at global
+       route had passed it with its 0.1 ns margin.
+     - high
+     - A delay-cell ECO on the routed top was tried and could not be routed,
+       since the installed router reads routed wires back wrongly. The flow
+       asks the scan and APB inputs 0.2 ns more hold in its own constraints.
+     - top sign-off (slack); ``runs/top/eco_hold.rst``
+     - fixed: top hold +0.093 ns at fast
+   * - HR-10
+     - The strict antenna deck marked a gate inside a tile SRAM at a ratio of
+       219.4: tie sharing had joined three SRAM pins on Metal2, and the flow's
+       check counts no metal inside the macro.
+     - medium
+     - No shared tie cell on SRAM pins; the tile's flow reads a copy of the
+       SRAM LEF whose gate areas allow for the macro's own metal.
+     - ``make own-antenna-strict``; ``runs/tile/15_sram_antenna.rst``
+     - fixed: 0 markers

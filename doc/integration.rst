@@ -28,9 +28,9 @@ Release 1.1 changed the layouts (``doc/release_notes.rst``). Its run
 README's table. The other tables below still give the figures of the release
 1.0 closing run and its reruns, as each names them, and were not renewed from
 the release 1.1 build; in that build the root corridor row lies at y
-1,422.00 um, and the read-back fails on the timing models (top model 0.008 ns
-better than flat timing at ``apb_ready`` at fast, tile models in place up to
-0.041 ns).
+1,422.00 um, and the read-back fails on the timing models at slow (top model
+0.018 ns better than flat timing at ``apb_ready``, tile models in place up to
+0.171 ns).
 
 Outline and pins
 ----------------
@@ -670,15 +670,15 @@ this budget.
      - Share
    * - tile
      - 0.071%
-     - 0.069%
+     - 0.045%
      - 1.5%
    * - top
      - 0.121%
-     - 0.265%
+     - 0.277%
      - 1.5%
    * - both levels
      - 0.19%
-     - 0.33%
+     - 0.32%
      - 3%
 
 With the release 1.0 straps of 2.2 um fed at their ends, the sign-off's solver

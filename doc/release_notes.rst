@@ -71,6 +71,28 @@ checked with the technology LEF's TopMetal2 width and spacing. Both abstracts'
 pins carry antenna gate and diffusion areas, and the read-back runs the
 antenna check on chip nets to one input and one output.
 
+Hold at the scan and APB inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run of 1.1 (commit 9febafe) missed hold at the top by
+0.020 ns at fast, from ``scan_in[8]`` through its port buffer to a matcher
+flop, after the path had passed the flow's repair at global route with its
+0.1 ns margin. A delay-cell ECO on that routed top found the pin but could
+not be routed, since the installed router reads routed wires back wrongly
+(``runs/top/eco_hold.rst``). The flow now asks the scan and APB inputs 0.2 ns
+more hold in its own constraints (``PORT_INPUT_HOLD_NS``), derived in the
+specification (Budgets). Sign-off and flat timing judge without it.
+
+Antennas behind the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strict antenna deck marked a gate inside a tile SRAM at a ratio of 219.4.
+Tie sharing had put three SRAM pins on one tie net, and the router joined them
+on Metal2 at the pin edge, so the macro's Metal2 behind all three counted
+against one gate. A tie cell on an SRAM pin now stays alone, and the tile's
+flow reads a copy of the SRAM LEF whose gate areas allow for the macro's own
+metal (``runs/tile/15_sram_antenna.rst``).
+
 Own checks
 ~~~~~~~~~~
 
@@ -94,25 +116,25 @@ Figures
      - PASS, 29 checks (30 with ``--release``)
    * - top sign-off
      - PASS, 29 checks
-     - FAIL: hold -0.020 ns at one endpoint, 29 checks pass
+     - PASS, 30 checks (31 with ``--release``)
    * - top IR drop, fed at the strap ends
      - 2.60% (trial on the 1.0 layout)
-     - 0.265%
+     - 0.277%
    * - IR drop, tile / both levels
      - 0.071% / 0.19%
-     - 0.069% / 0.33%
+     - 0.045% / 0.32%
    * - top model against flat timing, worst port
      - 0.31 ns better (link inputs)
-     - 0.008 ns better (``apb_ready``, fast); tile models in place up to 0.041 ns
+     - 0.018 ns better (``apb_ready``, slow); tile models in place up to 0.171 ns
    * - link insertion window at fast
      - 1.942 to 2.295 ns
-     - 1.882 to 2.643 ns
+     - 1.879 to 2.602 ns
    * - hold buffers, tile / top / flat
      - 1.95 / 6.20 / 2.43%
-     - 3.72 / 2.27 / 3.56%
+     - 3.59 / 1.95 / 3.41%
    * - flat setup at slow / hold at fast
      - +0.189 / +0.044 ns
-     - +0.055 / +0.006 ns
+     - +0.191 / +0.029 ns
    * - pins over slew, capacitance or fanout, flat
      - 2 over the fanout limit (not checked then)
      - 0
@@ -121,12 +143,12 @@ Figures
      - 0
    * - strict antenna markers
      - 0
-     - 12, one tile net at 219.4
+     - 0
 
-Setup margin fell at both levels: the tile's with about 116 more repair buffers
-after global routing, the top's and the flat figure with the extra link hold
-and the wider slew margin. The top's hold miss and the tile net's antenna
-ratio are open (``signoff/pending``).
+The tile lost setup, from +0.393 to +0.223 ns. Its first release run had
++0.300 ns, and the 0.077 ns that came with the SRAM LEF copy were not traced
+to a path. The top's setup and hold stayed at their 1.0 figures. Only the hand-off's model read-back is
+open (``signoff/pending``).
 
 Release 1.0
 -----------

@@ -670,6 +670,11 @@ Budgets
      - about 0.6 ns of minimum path from the die edge, estimate
      - the link blocks' earliest launch 5.1 x 0.95 = 4.85 ns against our latest
        capture 5.41 ns
+   * - scan and APB input hold
+     - 0.2 ns above the flow's hold margin of 0.1 ns, asked at global route
+     - ``scan_in[8]`` passed that repair at +0.1 ns and came out at -0.020 ns
+       once routed and extracted (sign-off of commit 9febafe), a loss of
+       0.12 ns on a 59 fF port net
    * - hold buffers
      - under 10% of cell area
      - 39,000 um2 planned inside the tiles and at the boundary against about
@@ -694,7 +699,7 @@ Budgets
        the release 1.0 layout, fed so, gives 2.60% on ``VDD`` at 2.2 um, and
        with the straps widened in the solver's own session 1.29 and 1.05% at
        6 and 8 um, which fits 0.46% + 4.7% um / W, about 0.93% at 10 um. The
-       routed 10 um straps drop 0.265% (release 1.1 run), so that session's
+       routed 10 um straps drop 0.277% (release 1.1 run), so that session's
        widened shapes joined the rest worse than drawn ones do
 
 The link port figures are worst cases at the slow corner with our registers at

@@ -107,6 +107,13 @@ Not checked
 
 * The chip's own nets into our input pins, which it must check in its merged
   layout (Integration notes, section Not checked).
-* The check has no bad input under ``tests/cases``, since a merged layout is
-  not kept in the repository. The failing run above on the eighth top is the
-  case that it was seen to fail on, and ``make own-cases`` does not repeat it.
+* The check had no bad input under ``tests/cases`` then, since a merged layout
+  is not kept in the repository. Release 1.1 added a small generated layout
+  that fails it (``tests/cases/antenna_strict``).
+
+Release 1.1
+-----------
+
+The first release 1.1 run marked one gate inside a tile SRAM at 219.4. The
+cause and the fix are in ``runs/tile/15_sram_antenna.rst``; the release run of
+commit 87fe2d1 gives 0 markers.

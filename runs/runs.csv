@@ -32,3 +32,6 @@ top-grt-9,xbr_top,0b59ea6,grt,,,,318,,,"first top of the 370-row tile at placeme
 top-route-9,xbr_top,64840eb,route,0.238,0.0,0.090,0,0,,"density 0.50, H-tree drawn on Metal5 and TopMetal1, spine leaves balanced (110 buffers); sign-off parasitics and slack; flat setup +0.189, insertion 4.781 to 5.027 ns, skew 0.418 ns, taps 2.7 ps (runs/top/rebuild.rst)"
 tile-route-5,xbr_tile,9febafe,signoff,0.300,0.0,0.044,0,0,453228,"release 1.1 run: straps over the rails, link output hold asked in the tile, fed at the top straps' crossings; SIGNOFF PASS, 29 checks; IR 0.069%"
 top-route-10,xbr_top,9febafe,signoff,0.109,0.0,-0.020,0,0,221086,"release 1.1 run: 10 um TopMetal2 straps fed at their ends (IR 0.265%), fanout 8, SLEW_MARGIN 60; SIGNOFF FAIL on one hold endpoint (scan_in[8]); flat +0.055/+0.006 ns"
+top-route-11,xbr_top,e266f36,signoff,0.190,0.0,0.077,0,0,222108,"release run of e266f36: 0.2 ns more hold asked at the scan and APB inputs; SIGNOFF PASS, 30 checks; strict antenna 12 markers in the tile; hand-off stopped at the models"
+tile-route-6,xbr_tile,87fe2d1,signoff,0.223,0.0,0.029,0,0,458553,"release 1.1 run: no shared tie on SRAM pins, SRAM LEF gate areas net of the macro's own metal; SIGNOFF PASS, 29 checks; IR 0.045%; strict antenna 0 markers"
+top-route-12,xbr_top,87fe2d1,signoff,0.239,0.0,0.093,0,0,217850,"release 1.1 run: SIGNOFF PASS, 30 checks; IR 0.277%; flat +0.191/+0.029 ns; hand-off read-back fails on the models (tile in place 0.171 ns)"

@@ -3,32 +3,32 @@ xbr_tile,bench_clkstop_latency_cycles,3
 xbr_tile,bench_cycles,165026
 xbr_tile,bench_first_flit_latency_cycles,11
 xbr_tile,bench_min_port_throughput_pct,91.3
-xbr_tile,cell_area_um2,453228
+xbr_tile,cell_area_um2,458553
 xbr_tile,core_area_um2,2.01398e+06
 xbr_tile,die_area_um2,2.03837e+06
 xbr_tile,excepted_endpoints,0
 xbr_tile,exceptions,4
-xbr_tile,hold_slack_ns,0.044438
+xbr_tile,hold_slack_ns,0.028596
 xbr_tile,period_ns,8.51
-xbr_tile,power_mw,54.7633
-xbr_tile,setup_slack_ns,0.300497
+xbr_tile,power_mw,54.796
+xbr_tile,setup_slack_ns,0.222805
 xbr_tile,synth_cells,17845
 xbr_tile,timed_endpoints,20778
-xbr_tile,wire_length_um,1.51351e+06
+xbr_tile,wire_length_um,1.53143e+06
 xbr_top,bench_clkstop_latency_cycles,3
 xbr_top,bench_cycles,165026
 xbr_top,bench_first_flit_latency_cycles,11
 xbr_top,bench_min_port_throughput_pct,91.3
-xbr_top,cell_area_um2,221086
+xbr_top,cell_area_um2,217850
 xbr_top,core_area_um2,9.85549e+06
 xbr_top,die_area_um2,9.88712e+06
-xbr_top,excepted_endpoints,1244
+xbr_top,excepted_endpoints,1186
 xbr_top,exceptions,20
-xbr_top,hold_slack_ns,-0.019571
+xbr_top,hold_slack_ns,0.093222
 xbr_top,max_delays_ns,28.51
 xbr_top,period_ns,8.51
-xbr_top,power_mw,236.208
-xbr_top,setup_slack_ns,0.108914
+xbr_top,power_mw,235.783
+xbr_top,setup_slack_ns,0.239146
 xbr_top,synth_cells,8818
-xbr_top,timed_endpoints,8493
-xbr_top,wire_length_um,2.37302e+06
+xbr_top,timed_endpoints,8464
+xbr_top,wire_length_um,2.19406e+06

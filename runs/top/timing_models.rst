@@ -75,3 +75,16 @@ Two further findings:
 * The output arcs with a second, earlier clock-to-output arc that the first
   attempt wrote were read by OpenSTA with the first arc's delay
   (``report_edges``), so outputs are calibrated by moving the one arc.
+
+Release 1.1 run
+---------------
+
+On the build of the release run (commit 87fe2d1, ``runs/signoff_1_1.rst``)
+the read-back stopped at slow and typical. The top model read 0.018 ns better
+than flat timing at ``apb_ready`` (hold): calibration found it needed
+0.085 ns earlier for hold, which its setup did not allow, and moved it
+0.070 ns. The tile models in place read up to 0.171 ns better
+(``u_tile2/end_left1[0]``, hold) and 0.014 ns (``u_tile0/link1_tx_data[1]``),
+and at typical the tile's ``cfg_rdata[0]`` read better for setup and hold at
+once. The fast corner did not run. No fourth attempt was made; separate early
+and late views remain the untried one.

@@ -9,17 +9,16 @@ matcher, clock-stop aggregation and the APB3 register block on its own clock.
 
 <img src="runs/top/routed.png" width="360" alt="Routed top level: four tiles around the spine, with the H-tree in red">
 
-Release 1.1 is commit 9febafe. Its `make signoff`, from a clean checkout with
-an empty build folder and not moved, stopped or partly rerun, took 1 h 50 min
-(`runs/signoff_1_1.rst`). The tile gives SIGNOFF PASS there and in `signoff
-run --release`. The top does not: one scan input path misses hold by
-0.020 ns at the fast corner, so release 1.1 is **not signed off** at the top.
-In the same run the strict antenna deck marked one tile net, and the hand-off
-stopped on a fault of its own SDC check. That was mended after the run and the
-hand-off rebuilt from the same build, where its read-back still fails on the
-timing models. These items stand in `signoff/pending`, which is the project's
-only list of open items (sign-off refuses a second one). Release 1.0 is commit 9ac81e7, signed off at both
-levels (`runs/signoff_1_0.rst`). `doc/release_notes.rst` gives what changed.
+Release 1.1 is commit 87fe2d1, signed off at both levels. Its `make
+signoff`, from a clean checkout with an empty build folder and not moved,
+stopped or partly rerun, took 1 h 48 min (`runs/signoff_1_1.rst`). Both levels
+give SIGNOFF PASS there and in `signoff run --release`, and every own check
+passes. The hand-off views are written, but their read-back fails on the
+timing models, which read up to 0.171 ns better than flat timing in one tile
+placement. That item stands in `signoff/pending`, which is the project's only
+list of open items (sign-off refuses a second one). Release 1.0 is commit
+9ac81e7, signed off at both levels (`runs/signoff_1_0.rst`).
+`doc/release_notes.rst` gives what changed.
 
 ## Targets and results
 
@@ -35,25 +34,25 @@ own-checks` on the netlists and parasitics of those two runs.
 | Coverage, lines and branches | at least 90% | tile 100%, 99.4%; top 100%, 99.3% | sign-off |
 | Mutants caught, all and control | 85%, 70% | tile 28 and 19 of 30 and 20; top 27 and 19 | sign-off |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | sign-off |
-| Tile setup at slow, hold at fast | slack at least 0 | +0.300 ns, +0.044 ns | tile sign-off |
-| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.109 ns, **-0.020 ns** (one endpoint) | top sign-off |
+| Tile setup at slow, hold at fast | slack at least 0 | +0.223 ns, +0.029 ns | tile sign-off |
+| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.239 ns, +0.093 ns | top sign-off |
 | DRC, LVS, router violations, antennas | none | clean at both levels (tile as a signed-off block at the top) | sign-off |
-| Tile utilization | 52% | 52.4% routed (453,228 um2 of cells and four SRAMs) | tile sign-off |
+| Tile utilization | 52% | 52.7% routed (458,553 um2 of cells and four SRAMs) | tile sign-off |
 | Tile outline | at most 2,040,000 um2 | 1,449.6 x 1,406.16 um, 2,038,370 um2 | tile sign-off, goals |
 | Top outline | at most 9,900,000 um2 | 3,459.84 x 2,857.68 um, 9,887,116 um2 | top sign-off, goals |
-| Flat setup, func, slow | slack at least 0 | +0.055 ns | `make own-flat-timing` |
-| Flat hold, func and shift, slow and fast | slack at least 0 | +0.006 ns (fast) | `make own-flat-timing` |
+| Flat setup, func, slow | slack at least 0 | +0.191 ns | `make own-flat-timing` |
+| Flat hold, func and shift, slow and fast | slack at least 0 | +0.029 ns (fast) | `make own-flat-timing` |
 | Slew, capacitance and fanout, flat, every corner and mode | within limits | 0 pins over | `make own-flat-timing` |
-| Link insertion window at fast, every link port passing | covers 2.193 to 2.550 ns | 1.882 to 2.643 ns (slow: 4.290 to 6.419 ns) | `make own-flat-timing` |
-| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.705 to 5.048 ns | `make own-clock-insertion` |
-| Skew across the flattened design, with derates | at most 0.8 ns | 0.522 ns slow, 0.208 ns fast | `make own-clock-insertion` |
-| Tap arrival spread | at most 60 ps | 1.8 ps slow, 1.6 ps fast | `make own-tap-spread` |
-| Hold buffers, share of cell area | under 10% | tile 3.72%, top 2.27%, flat 3.56% | `make own-hold-buffers` |
+| Link insertion window at fast, every link port passing | covers 2.193 to 2.550 ns | 1.879 to 2.602 ns (slow: 4.271 to 6.294 ns) | `make own-flat-timing` |
+| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.719 to 5.013 ns | `make own-clock-insertion` |
+| Skew across the flattened design, with derates | at most 0.8 ns | 0.472 ns slow, 0.204 ns fast | `make own-clock-insertion` |
+| Tap arrival spread | at most 60 ps | 2.2 ps slow, 1.5 ps fast | `make own-tap-spread` |
+| Hold buffers, share of cell area | under 10% | tile 3.59%, top 1.95%, flat 3.41% | `make own-hold-buffers` |
 | H-tree on Metal5 and TopMetal1, no other signal on TopMetal1 | every wire | pass | `make own-floorplan-targets` |
 | Metal density, merged GDS | no window over a maximum | none over; 12 figures under a minimum, left to the chip's fill | `make own-density` |
-| Antennas in the merged GDS, kit deck in its stricter form | no marker | **12 markers** on one tile net, ratio 219.4 | `make own-antenna-strict` |
+| Antennas in the merged GDS, kit deck in its stricter form | no marker | none | `make own-antenna-strict` |
 | Scan shift through all 11 chains of the final netlists | every chain shifts | 17,986 flops pass | `make own-scan-shift` |
-| Static IR drop, fed at the strap ends and crossings | 1.5% each, 3% together | tile 0.07%, top 0.26%, together 0.33% | sign-off, `make own-ir-split` |
+| Static IR drop, fed at the strap ends and crossings | 1.5% each, 3% together | tile 0.05%, top 0.28%, together 0.32% | sign-off, `make own-ir-split` |
 
 The top's sign-off is fed at both ends of each TopMetal2 strap and the tile's
 where the top's straps cross its TopMetal1 stripes
@@ -82,8 +81,9 @@ OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and, for `make
 model`, the Debian package `rumur`. The IHP SG13G2 kit is used as installed in
 `$PDK_ROOT`. The flow reads a run-time copy of the kit's technology LEF with
-a stricter antenna model (`flow/strict_antenna.py`), written into the build
-folder.
+a stricter antenna model (`flow/strict_antenna.py`), and the tile's flow a
+copy of the SRAM LEF whose gate areas allow for the macro's own metal
+(`flow/sram_antenna.py`), both written into the build folder.
 
 ## Commands
 
@@ -120,19 +120,21 @@ Closed in release 1.1: the supply feed at the die edge with 10 um straps, the
 tile's straps over its rails, the chip's OCV and pin limits in the timing
 views, plain hand-off SDCs with the link clock per corner, the link
 insertion window, the top abstract's TopMetal2 obstruction and antenna areas,
-the density check, and a committed failing layout for the strict antenna
-deck. The release notes give the figures before and after.
+the density check, a committed failing layout for the strict antenna deck,
+the top's hold at the scan inputs (0.2 ns more asked by the flow at the scan
+and APB inputs) and the antenna ratio behind the tile's SRAM pins. The release
+notes give the figures before and after.
 
 Listed, not closed:
 
-- top hold at fast: -0.020 ns from `scan_in[8]` to one matcher flop in the
-  release run, where flat timing gives +0.006 ns; a scripted delay-cell ECO
-  stopped at `DRT-0415` (`runs/top/eco_hold.rst`);
-- the strict antenna deck marks one tile net at a ratio of 219.4 against 200;
-- the tile's timing models in place read up to 0.041 ns better than flat
-  timing, since one model serves four placements, and the top model 0.008 ns
-  at `apb_ready` at fast, so the hand-off read-back fails
+- the tile's timing models in place read up to 0.171 ns better than flat
+  timing, since one model serves four placements, and the top model 0.018 ns
+  at `apb_ready` at slow, so the hand-off read-back fails
   (`runs/top/timing_models.rst`);
+- no change that needs routing can be made on a routed top, since the
+  installed detailed router reads routed wires back wrongly (`DRT-1010`,
+  `runs/top/eco_hold.rst`), so the ECO stage can only swap cells of the same
+  outline;
 - the root net, the trunk and the split are routed by the router on Metal4
   and Metal5; a trial drew them (`runs/top/clock_wiring.rst`), but on the
   release placement the search found no clear route, so the release keeps the
