@@ -33,6 +33,12 @@ HANDOFF_OPENROAD_PYTHON = timeout $(HANDOFF_TIMEOUT) openroad -python -no_init -
 # Copies $(1) to $(2) under the hand-off folder and records where it came from.
 handoff_copy = cp $(1) $(HANDOFF)/$(2) && echo "$(2) <- $(1)" >> $(HANDOFF)/SOURCES
 
+# Splits the timing model $(2) of level $(1) under the hand-off folder into its late and early
+# views at corner $(3), which the read-back reads with read_liberty -max and -min.
+handoff_split = python3 flow/handoff/split_model.py --model $(HANDOFF)/$(2) \
+	--late $(HANDOFF)/$(1)/$(1)_$(3)_late.lib --early $(HANDOFF)/$(1)/$(1)_$(3)_early.lib && \
+	echo "$(1)/$(1)_$(3)_late.lib and $(1)_$(3)_early.lib <- $(2), written by flow/handoff/split_model.py" >> $(HANDOFF)/SOURCES
+
 # Writes the SDC of level $(1) in mode $(2) in plain commands, then reads it back against the
 # committed one. $(3) is the netlist, $(4) the Liberty of the slow corner.
 handoff_sdc = HANDOFF_LIBERTY="$(4)" HANDOFF_NETLIST=$(3) HANDOFF_DESIGN=$(1) \
@@ -68,6 +74,7 @@ handoff-tile:
 	echo "xbr_tile/xbr_tile.lef <- $(HANDOFF_TILE_VIEWS)/xbr_tile.lef with antenna areas from $(HANDOFF_TILE_DB), written by flow/handoff/antenna_lef.py" >> $(HANDOFF)/SOURCES
 	$(foreach corner,$(HANDOFF_CORNERS), \
 		$(call handoff_copy,$(HANDOFF_TILE_VIEWS)/xbr_tile_$(corner).lib,xbr_tile/xbr_tile_$(corner).lib) && \
+		$(call handoff_split,xbr_tile,xbr_tile/xbr_tile_$(corner).lib,$(corner)) && \
 		$(call handoff_copy,$(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_PVT_$(corner)).spef,xbr_tile/xbr_tile_$(corner).spef) &&) true
 	$(call handoff_copy,$(HANDOFF_TILE_SIGNOFF)/layout/final.v,xbr_tile/xbr_tile.v)
 	$(call handoff_copy,$(HANDOFF_TILE_SIGNOFF)/layout/final.pg.v,xbr_tile/xbr_tile.pg.v)
@@ -104,13 +111,13 @@ handoff-top:
 		$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_PVT_$(corner)).spef,xbr_top/xbr_top_$(corner).spef) &&) true
 	$(foreach corner,fast typ slow, \
 		HANDOFF_CORNER=$(corner) HANDOFF_TOP_SDC=flow/sdc/xbr_top_func.sdc HANDOFF_SCRATCH=$(HANDOFF)/logs \
-		HANDOFF_OUT=$(HANDOFF)/xbr_top OWN_CORNER=$(corner) OWN_OUT=$(HANDOFF)/logs \
+		HANDOFF_OUT=$(HANDOFF)/logs OWN_CORNER=$(corner) OWN_OUT=$(HANDOFF)/logs \
 		OWN_LIBERTY="$(call HANDOFF_CELLS,$(corner)) $(HANDOFF_SRAM)_$(HANDOFF_SRAM_PVT_$(corner)).lib" \
 		OWN_TILE_NETLIST=$(HANDOFF)/xbr_tile/xbr_tile.v OWN_TOP_NETLIST=$(HANDOFF)/xbr_top/xbr_top.v \
 		OWN_TILE_SPEF=$(HANDOFF)/xbr_tile/xbr_tile_$(corner).spef OWN_TOP_SPEF=$(HANDOFF)/xbr_top/xbr_top_$(corner).spef \
 		$(HANDOFF_STA) flow/handoff/top_model.tcl > $(HANDOFF)/logs/xbr_top_model_$(corner).log 2>&1 && \
-		echo "xbr_top/xbr_top_$(corner).lib <- both levels' netlists and SPEF, written by flow/handoff/top_model.tcl" \
-		>> $(HANDOFF)/SOURCES &&) true
+		echo "logs/xbr_top_$(corner).lib <- both levels' netlists and SPEF, written by flow/handoff/top_model.tcl" \
+		>> $(HANDOFF)/SOURCES && $(call handoff_split,xbr_top,logs/xbr_top_$(corner).lib,$(corner)) &&) true
 	$(foreach corner,slow fast, \
 		$(call handoff_link_sdc,$(corner)) $(HANDOFF_STA) flow/handoff/resolve_sdc.tcl \
 		> $(HANDOFF)/logs/xbr_top_func_$(corner)_sdc.log 2>&1 && \
@@ -181,27 +188,31 @@ HANDOFF_CHIP_TIMING = HANDOFF_CHIP_SDC=flow/handoff/chip.sdc HANDOFF_TOP_SDC=flo
 
 # Slacks at the tile pins with the tiles through the hand-off's tile model at corner $(1), into $(2).
 handoff_tile_in_place = HANDOFF_CORNER=$(1) HANDOFF_OUT=$(2) $(HANDOFF_CHIP_TIMING) HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(1)) \
-	HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(1)) $(HANDOFF)/xbr_tile/xbr_tile_$(1).lib" \
+	HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(1))" HANDOFF_MODEL_LATE=$(HANDOFF)/xbr_tile/xbr_tile_$(1)_late.lib \
+	HANDOFF_MODEL_EARLY=$(HANDOFF)/xbr_tile/xbr_tile_$(1)_early.lib \
 	HANDOFF_TOP_NETLIST=$(HANDOFF)/xbr_top/xbr_top.v HANDOFF_TOP_SPEF=$(HANDOFF)/xbr_top/xbr_top_$(1).spef \
 	$(HANDOFF_STA) flow/handoff/tile_in_place.tcl
 
 # CALIBRATION
-# A first pass times both models against the flat reference, and each pin that still reads better
-# than flat by more than the tolerance gets that difference and the tolerance as margin on its arcs
-# (flow/handoff/calibrate_model.py), in the hand-off's copies of the models. The second pass, the
-# read-back proper, must then find no such pin.
+# A first pass times both models, each read as its late and early views, against the flat
+# reference, and each pin that still reads better than flat by more than the tolerance gets that
+# difference and the tolerance as margin (flow/handoff/calibrate_model.py): for setup in the late
+# view and for hold in the early one. The second pass, the read-back proper, must then find no
+# such pin.
 handoff_calibrate = HANDOFF_OUT=$(HANDOFF)/read_back/$(1)/first $(HANDOFF_CHIP_TIMING) HANDOFF_CHIP=flow/handoff/chip.v \
-		HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(1)) HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(1)) $(HANDOFF)/xbr_top/xbr_top_$(1).lib" \
+		HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(1)) HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(1))" \
+		HANDOFF_MODEL_LATE=$(HANDOFF)/xbr_top/xbr_top_$(1)_late.lib HANDOFF_MODEL_EARLY=$(HANDOFF)/xbr_top/xbr_top_$(1)_early.lib \
 		$(HANDOFF_STA) flow/handoff/model_ports.tcl > $(HANDOFF)/logs/model_ports_$(1).log 2>&1 \
 		|| { tail -n 30 $(HANDOFF)/logs/model_ports_$(1).log; exit 1; }; \
 	python3 flow/handoff/model_vs_flat.py --level top --corner $(1) --model $(HANDOFF)/read_back/$(1)/first/model_ports.tsv \
 		--flat $(HANDOFF)/read_back/$(1)/flat_ports.tsv --out $(HANDOFF)/read_back/$(1)/first/model_vs_flat.txt \
 		--untimed $(HANDOFF_UNTIMED) > /dev/null || { test -s $(HANDOFF)/read_back/$(1)/first/model_vs_flat.txt && \
 		! grep "^FAIL" $(HANDOFF)/read_back/$(1)/first/model_vs_flat.txt | grep -qv " better through the model than flat "; } || exit 1; \
-	python3 flow/handoff/calibrate_model.py --level top --corner $(1) --model $(HANDOFF)/xbr_top/xbr_top_$(1).lib \
+	python3 flow/handoff/calibrate_model.py --level top --corner $(1) \
+		--late $(HANDOFF)/xbr_top/xbr_top_$(1)_late.lib --early $(HANDOFF)/xbr_top/xbr_top_$(1)_early.lib \
 		--model-slacks $(HANDOFF)/read_back/$(1)/first/model_ports.tsv --flat-slacks $(HANDOFF)/read_back/$(1)/flat_ports.tsv \
 		--out $(HANDOFF)/read_back/$(1)/top_calibration.tsv --untimed $(HANDOFF_UNTIMED) || exit 1; \
-	echo "xbr_top/xbr_top_$(1).lib calibrated by flow/handoff/calibrate_model.py, margins in read_back/$(1)/top_calibration.tsv" \
+	echo "xbr_top/xbr_top_$(1)_late.lib and _early.lib calibrated by flow/handoff/calibrate_model.py, margins in read_back/$(1)/top_calibration.tsv" \
 		>> $(HANDOFF)/SOURCES; \
 	$(call handoff_tile_in_place,$(1),$(HANDOFF)/read_back/$(1)/first) > $(HANDOFF)/logs/tile_in_place_$(1)_first.log 2>&1 \
 		|| { tail -n 30 $(HANDOFF)/logs/tile_in_place_$(1)_first.log; exit 1; }; \
@@ -209,39 +220,25 @@ handoff_calibrate = HANDOFF_OUT=$(HANDOFF)/read_back/$(1)/first $(HANDOFF_CHIP_T
 		--flat $(HANDOFF)/read_back/$(1)/flat_tile_pins.tsv --out $(HANDOFF)/read_back/$(1)/first/tile_vs_flat.txt \
 		> /dev/null || { test -s $(HANDOFF)/read_back/$(1)/first/tile_vs_flat.txt && \
 		! grep "^FAIL" $(HANDOFF)/read_back/$(1)/first/tile_vs_flat.txt | grep -qv " better through the model than flat "; } || exit 1; \
-	python3 flow/handoff/calibrate_model.py --level tile --corner $(1) --model $(HANDOFF)/xbr_tile/xbr_tile_$(1).lib \
+	python3 flow/handoff/calibrate_model.py --level tile --corner $(1) \
+		--late $(HANDOFF)/xbr_tile/xbr_tile_$(1)_late.lib --early $(HANDOFF)/xbr_tile/xbr_tile_$(1)_early.lib \
 		--model-slacks $(HANDOFF)/read_back/$(1)/first/model_tile_pins.tsv \
 		--flat-slacks $(HANDOFF)/read_back/$(1)/flat_tile_pins.tsv --out $(HANDOFF)/read_back/$(1)/tile_calibration.tsv || exit 1; \
-	echo "xbr_tile/xbr_tile_$(1).lib calibrated by flow/handoff/calibrate_model.py, margins in read_back/$(1)/tile_calibration.tsv" \
+	echo "xbr_tile/xbr_tile_$(1)_late.lib and _early.lib calibrated by flow/handoff/calibrate_model.py, margins in read_back/$(1)/tile_calibration.tsv" \
 		>> $(HANDOFF)/SOURCES
 
-# Every corner is read back before a failure stops the target.
+# The three corners are read back side by side, and every corner ends before a failure stops the
+# target.
+HANDOFF_READ_BACK_CORNERS := slow typ fast
+
 handoff-read-back:
-	failed=""; $(foreach corner,slow typ fast, \
-		mkdir -p $(HANDOFF)/read_back/$(corner)/first && \
-		HANDOFF_CORNER=$(corner) OWN_CORNER=$(corner) OWN_OUT=$(HANDOFF)/read_back/$(corner) $(HANDOFF_CHIP_TIMING) \
-		$(if $(filter typ,$(corner)),,HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(corner))) \
-		HANDOFF_SLOW_INSERTION=$(HANDOFF)/flat_timing/slow_func/mean_insertion_ns \
-		OWN_LIBERTY="$(call HANDOFF_CELLS,$(corner)) $(HANDOFF_SRAM)_$(HANDOFF_SRAM_PVT_$(corner)).lib" \
-		OWN_TILE_NETLIST=$(HANDOFF)/xbr_tile/xbr_tile.v OWN_TOP_NETLIST=$(HANDOFF)/xbr_top/xbr_top.v \
-		OWN_TILE_SPEF=$(HANDOFF)/xbr_tile/xbr_tile_$(corner).spef OWN_TOP_SPEF=$(HANDOFF)/xbr_top/xbr_top_$(corner).spef \
-		$(HANDOFF_STA) flow/handoff/flat_ports.tcl > $(HANDOFF)/logs/flat_ports_$(corner).log 2>&1 \
-		|| { tail -n 30 $(HANDOFF)/logs/flat_ports_$(corner).log; exit 1; }; \
-		$(call handoff_calibrate,$(corner)); \
-		HANDOFF_CORNER=$(corner) HANDOFF_OUT=$(HANDOFF)/read_back/$(corner) \
-		HANDOFF_LEFS="$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF)/xbr_top/xbr_top.lef" \
-		HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$(corner)) $(HANDOFF)/xbr_top/xbr_top_$(corner).lib" \
-		HANDOFF_CHIP=flow/handoff/chip.v HANDOFF_CHIP_SDC=flow/handoff/chip.sdc HANDOFF_UNTIMED="$(HANDOFF_UNTIMED)" \
-		HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$(corner)) HANDOFF_FLAT_PORTS=$(HANDOFF)/read_back/$(corner)/flat_ports.tsv \
-		$(HANDOFF_OPENROAD) flow/handoff/read_back.tcl > $(HANDOFF)/logs/read_back_$(corner).log 2>&1 \
-		|| { tail -n 30 $(HANDOFF)/logs/read_back_$(corner).log; failed="$$failed $(corner)"; }; \
-		cat $(HANDOFF)/read_back/$(corner)/summary.txt; \
-		$(call handoff_tile_in_place,$(corner),$(HANDOFF)/read_back/$(corner)) > $(HANDOFF)/logs/tile_in_place_$(corner).log 2>&1 \
-		|| { tail -n 30 $(HANDOFF)/logs/tile_in_place_$(corner).log; exit 1; }; \
-		python3 flow/handoff/model_vs_flat.py --level tile --corner $(corner) \
-			--model $(HANDOFF)/read_back/$(corner)/model_tile_pins.tsv --flat $(HANDOFF)/read_back/$(corner)/flat_tile_pins.tsv \
-			--out $(HANDOFF)/read_back/$(corner)/tile_vs_flat.txt || failed="$$failed $(corner)";) \
-	test -z "$$failed" || { echo "FAIL read-back at$$failed"; exit 1; }
+	status=0; $(MAKE) --no-print-directory --output-sync=target -k -j 3 \
+		$(addprefix handoff-read-back-,$(HANDOFF_READ_BACK_CORNERS)) || status=1; \
+	for corner in $(HANDOFF_READ_BACK_CORNERS); do \
+		test -s $(HANDOFF)/read_back/$$corner/summary.txt && cat $(HANDOFF)/read_back/$$corner/summary.txt \
+			|| { echo "FAIL read-back at $$corner: no summary"; status=1; }; \
+	done; \
+	test $$status -eq 0 || { echo "FAIL read-back"; exit 1; }
 	timeout $(HANDOFF_TIMEOUT) klayout -zz -r flow/handoff/check_gds.py \
 		-rd tile_gds=$(HANDOFF)/xbr_tile/xbr_tile.gds -rd tile_lef=$(HANDOFF)/xbr_tile/xbr_tile.lef \
 		-rd top_gds=$(HANDOFF)/xbr_top/xbr_top.gds -rd top_lef=$(HANDOFF)/xbr_top/xbr_top.lef \
@@ -252,6 +249,32 @@ handoff-read-back:
 			|| { echo "FAIL $$name was not read back"; exit 1; }; \
 	done
 	echo "PASS every SDC of the hand-off read back in plain commands" | tee -a $(HANDOFF)/read_back/sdc.txt
+
+handoff-read-back-%:
+	mkdir -p $(HANDOFF)/read_back/$*/first
+	HANDOFF_CORNER=$* OWN_CORNER=$* OWN_OUT=$(HANDOFF)/read_back/$* $(HANDOFF_CHIP_TIMING) \
+		$(if $(filter typ,$*),,HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$*)) \
+		HANDOFF_SLOW_INSERTION=$(HANDOFF)/flat_timing/slow_func/mean_insertion_ns \
+		OWN_LIBERTY="$(call HANDOFF_CELLS,$*) $(HANDOFF_SRAM)_$(HANDOFF_SRAM_PVT_$*).lib" \
+		OWN_TILE_NETLIST=$(HANDOFF)/xbr_tile/xbr_tile.v OWN_TOP_NETLIST=$(HANDOFF)/xbr_top/xbr_top.v \
+		OWN_TILE_SPEF=$(HANDOFF)/xbr_tile/xbr_tile_$*.spef OWN_TOP_SPEF=$(HANDOFF)/xbr_top/xbr_top_$*.spef \
+		$(HANDOFF_STA) flow/handoff/flat_ports.tcl > $(HANDOFF)/logs/flat_ports_$*.log 2>&1 \
+		|| { tail -n 30 $(HANDOFF)/logs/flat_ports_$*.log; exit 1; }
+	$(call handoff_calibrate,$*)
+	status=0; HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF)/read_back/$* \
+		HANDOFF_LEFS="$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF)/xbr_top/xbr_top.lef" \
+		HANDOFF_LIBERTY="$(call HANDOFF_CELLS,$*)" HANDOFF_MODEL_LATE=$(HANDOFF)/xbr_top/xbr_top_$*_late.lib \
+		HANDOFF_MODEL_EARLY=$(HANDOFF)/xbr_top/xbr_top_$*_early.lib HANDOFF_CHIP=flow/handoff/chip.v \
+		HANDOFF_CHIP_SDC=flow/handoff/chip.sdc HANDOFF_UNTIMED="$(HANDOFF_UNTIMED)" \
+		HANDOFF_LINK_SDC=$(HANDOFF_LINK_SDC_$*) HANDOFF_FLAT_PORTS=$(HANDOFF)/read_back/$*/flat_ports.tsv \
+		$(HANDOFF_OPENROAD) flow/handoff/read_back.tcl > $(HANDOFF)/logs/read_back_$*.log 2>&1 \
+		|| { tail -n 30 $(HANDOFF)/logs/read_back_$*.log; status=1; }; \
+	$(call handoff_tile_in_place,$*,$(HANDOFF)/read_back/$*) > $(HANDOFF)/logs/tile_in_place_$*.log 2>&1 \
+		|| { tail -n 30 $(HANDOFF)/logs/tile_in_place_$*.log; exit 1; }; \
+	python3 flow/handoff/model_vs_flat.py --level tile --corner $* \
+		--model $(HANDOFF)/read_back/$*/model_tile_pins.tsv --flat $(HANDOFF)/read_back/$*/flat_tile_pins.tsv \
+		--out $(HANDOFF)/read_back/$*/tile_vs_flat.txt || status=1; \
+	exit $$status
 
 # BAD INPUTS
 handoff-cases:

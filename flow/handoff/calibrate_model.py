@@ -8,21 +8,18 @@ from model_vs_flat import TOLERANCE_NS, Unparsed, read_table  # noqa: E402
 
 
 # The chip's OCV on a model's arcs (chip_timing.tcl). It scales an output's clock-to-output arc,
-# so a shift of the arc moves the port's setup and hold slack by these factors. A move that would
-# bring one side to the tolerance stops 1 ps short of it, for the delay tables' interpolation.
+# so a shift of the arc moves the port's setup and hold slack by these factors.
 EARLY = 0.95
 LATE = 1.05
-SHORT_NS = 0.001
 
 
 # MARGINS
 # {pin: (direction, setup_ns, hold_ns)} for every pin that reads better through the model than
-# flat by more than the tolerance. An input's margin is that difference plus the tolerance, on
-# its setup or hold values. An output has a single clock-to-output arc for both checks, because
-# OpenSTA gives a second arc between the same pins the first one's delay. The arc is moved
-# instead: earlier by what hold needs, or later by what setup needs plus the tolerance. Where
-# setup does not allow the whole move, the arc goes halfway between the two and the residual is
-# printed for the read-back to judge. A tile pin takes the largest difference of its four copies.
+# flat by more than the tolerance, so that it then reads worse by the tolerance. An input's margin
+# is that difference plus the tolerance, on its setup or hold values in both views. An output's
+# clock-to-output arcs move instead, later in the late view by what setup needs and earlier in the
+# early view by what hold needs, each divided by the chip's OCV on the arc. A tile pin takes the
+# largest difference of its four copies.
 def differences(level, model, flat, untimed):
     found = {}
     for name in sorted(set(model) & set(flat)):
@@ -48,35 +45,22 @@ def margins(level, model, flat, untimed):
     for pin, (direction, setup, hold) in differences(level, model, flat, untimed).items():
         setup = setup if setup is not None else -1e9
         hold = hold if hold is not None else -1e9
-        if direction == "input":
-            values = [round(value + TOLERANCE_NS, 4) if value > TOLERANCE_NS else 0.0 for value in (setup, hold)]
-            if values[0] or values[1]:
-                found[pin] = (direction, *values)
-            continue
-        if setup > TOLERANCE_NS and hold > TOLERANCE_NS:
-            raise Unparsed(f"output {pin} reads better than flat for both setup ({setup:.3f} ns) and hold "
-                           f"({hold:.3f} ns), so no shift of its arc corrects it")
-        if hold > TOLERANCE_NS:
-            earliest = (hold - TOLERANCE_NS + SHORT_NS) / EARLY
-            shift = min(hold / EARLY, (TOLERANCE_NS - SHORT_NS - setup) / LATE)
-            if shift < earliest:
-                shift = (hold - setup) / (EARLY + LATE)
-                residual = setup + LATE * shift
-                print(f"{level} model calibration: output {pin} needs {earliest:.3f} ns earlier for hold, which "
-                      f"setup does not allow, so it moves {shift:.3f} ns and reads {residual:.3f} ns better than "
-                      f"flat for both")
-            found[pin] = (direction, 0.0, -round(shift, 4))
-        elif setup > TOLERANCE_NS:
-            found[pin] = (direction, round((setup + TOLERANCE_NS) / LATE, 4), 0.0)
+        values = [value + TOLERANCE_NS if value > TOLERANCE_NS else 0.0 for value in (setup, hold)]
+        if direction == "output":
+            values = [values[0] / LATE, -values[1] / EARLY]
+        if values[0] or values[1]:
+            found[pin] = (direction, *(round(value, 4) for value in values))
     return found
 
 
-# MODEL
-# Inputs get their margins on their setup and hold values. An output's clock-to-output arcs move
-# by its shift, written as (setup, hold): a later arc in the first, an earlier one as a negative
-# second. Its combinational arcs (from the resets) stay as they are.
-def calibrate(text, found):
+# VIEWS
+# Inputs get their margins on their setup and hold values in both views. An output's
+# clock-to-output arcs move by its later shift in the late view and by its earlier one, a negative
+# second figure, in the early view. Its combinational arcs (from the resets) stay as they are.
+def calibrate(text, found, side):
     edited = []
+    needed = {pin for pin, (direction, setup, hold) in found.items()
+              if direction == "input" or (setup if side == "late" else hold)}
     applied = set()
     pin = None
     check = None
@@ -107,22 +91,21 @@ def calibrate(text, found):
                 line = f"{value.group(1)}{float(value.group(2)) + margin:.5f}{value.group(3)}"
                 applied.add(pin)
         elif value and direction == "output" and edge and table in ("cell_rise", "cell_fall"):
-            shift = setup + hold
-            numbers = [float(number) + shift for number in value.group(2).split(",")]
-            line = value.group(1) + ",".join(f"{number:.5f}" for number in numbers) + value.group(3)
-            applied.add(pin)
+            shift = setup if side == "late" else hold
+            if shift:
+                numbers = [float(number) + shift for number in value.group(2).split(",")]
+                line = value.group(1) + ",".join(f"{number:.5f}" for number in numbers) + value.group(3)
+                applied.add(pin)
         edited.append(line)
-    missing = sorted(set(found) - applied)
-    if missing:
-        raise Unparsed(f"{len(missing)} pins have no arc to take their margin {missing[:4]}")
-    return "\n".join(edited)
+    return "\n".join(edited), sorted(needed - applied)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=("top", "tile"), required=True)
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--model", required=True, help="Liberty of the timing model, edited in place")
+    parser.add_argument("--late", required=True, help="late view of the timing model, edited in place")
+    parser.add_argument("--early", required=True, help="early view of the timing model, edited in place")
     parser.add_argument("--model-slacks", required=True, help="slacks through the model")
     parser.add_argument("--flat-slacks", required=True, help="slacks with both levels flat")
     parser.add_argument("--out", required=True, help="table of the margins added")
@@ -133,13 +116,21 @@ def main():
         model = read_table(arguments.model_slacks)
         flat = read_table(arguments.flat_slacks)
         found = margins(arguments.level, model, flat, set(arguments.untimed))
-        with open(arguments.model) as file:
-            text = calibrate(file.read(), found)
+        texts = {}
+        missing = []
+        for side in ("late", "early"):
+            with open(getattr(arguments, side)) as file:
+                texts[side], pins = calibrate(file.read(), found, side)
+            if pins:
+                missing.append(f"{len(pins)} in the {side} view {pins[:4]}")
+        if missing:
+            raise Unparsed(f"pins without an arc to take their margin: {', '.join(missing)}")
     except (OSError, Unparsed) as error:
         print(f"FAIL {arguments.level} model calibration at {arguments.corner}: {error}")
         return 1
-    with open(arguments.model, "w") as file:
-        file.write(text)
+    for side, text in texts.items():
+        with open(getattr(arguments, side), "w") as file:
+            file.write(text)
     with open(arguments.out, "w") as file:
         file.write("pin\tdirection\tsetup_ns\thold_ns\n")
         for pin, (direction, setup, hold) in sorted(found.items()):

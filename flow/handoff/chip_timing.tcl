@@ -94,6 +94,37 @@ proc worst_slack {objects side} {
   return $worst
 }
 
+# The worst slack of the paths through any of the objects, from one path a group. The slack
+# property of a pin inside a path does not serve: through the tile's model it read up to 0.17 ns
+# above the worst path that report_checks finds through the same pin, at 239 of the 2,692 tile
+# pins (slow, release 1.1 build).
+proc path_slack {objects side} {
+  set pins {}
+  set ports {}
+  foreach object $objects {
+    if {[string first / [get_full_name $object]] < 0} {
+      lappend ports $object
+    } else {
+      lappend pins $object
+    }
+  }
+  set paths {}
+  if {[llength $pins]} {
+    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+  }
+  if {[llength $ports]} {
+    set paths [concat $paths [find_timing_paths -to $ports -path_delay $side -group_path_count 1]]
+  }
+  set worst -
+  foreach path $paths {
+    set value [slack_figure [get_property $path slack]]
+    if {$value ne "-" && ($worst eq "-" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
 # Worst setup and hold slack of the paths through each signal port, one line a port.
 proc write_port_slacks {path} {
   set file [open $path w]
@@ -137,7 +168,7 @@ proc write_tile_pin_slacks {path flat} {
       } elseif {$flat} {
         set objects [leaf_loads [get_nets -of_objects $pin] $name]
       }
-      puts $file [join [list $name $direction [worst_slack $objects max] [worst_slack $objects min]] \t]
+      puts $file [join [list $name $direction [path_slack $objects max] [path_slack $objects min]] \t]
     }
   }
   close $file

@@ -82,7 +82,8 @@ def read_boundary(path):
 
 # EARLY ARCS
 # A copy of an output's clock-to-output arc, less the spread between its latest and earliest
-# arrival. A chip's STA takes the later of the two arcs for setup and the earlier for hold.
+# arrival. OpenSTA times both arcs with the first one's delay, so the hand-off splits each pair
+# into a late and an early view (split_model.py).
 def early_arc(lines, port, figures):
     if not any(re.match(r"^\s+timing_type : (rising|falling)_edge;$", line) for line in lines):
         return []

@@ -21,6 +21,8 @@ file mkdir $out
 foreach library [setting HANDOFF_LIBERTY] {
   read_liberty [input_file $library]
 }
+read_liberty -max [input_file [setting HANDOFF_MODEL_LATE]]
+read_liberty -min [input_file [setting HANDOFF_MODEL_EARLY]]
 read_verilog [input_file [setting HANDOFF_CHIP]]
 link_design xbr_chip
 

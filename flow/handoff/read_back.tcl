@@ -29,13 +29,16 @@ proc verdict {ok text} {
 
 # VIEWS
 # What a chip team reads: the kit's technology and cell LEF and Liberty, the block's abstract and
-# its timing model at one corner, and a netlist of its own that holds one instance of the block.
+# its timing model at one corner as a late and an early view, and a netlist of its own that holds
+# one instance of the block.
 foreach lef [setting HANDOFF_LEFS] {
   read_lef [input_file $lef]
 }
 foreach library [setting HANDOFF_LIBERTY] {
   read_liberty [input_file $library]
 }
+read_liberty -max [input_file [setting HANDOFF_MODEL_LATE]]
+read_liberty -min [input_file [setting HANDOFF_MODEL_EARLY]]
 read_verilog [input_file [setting HANDOFF_CHIP]]
 link_design xbr_chip
 
@@ -67,6 +70,7 @@ foreach port [get_lib_pins */xbr_top/*] {
     lappend model_pins [get_name $port]
   }
 }
+set model_pins [lsort -unique $model_pins]
 set signal_pins {}
 set supply_pins {}
 foreach mterm [$master getMTerms] {

@@ -16,9 +16,14 @@ def run(command, env=None):
 
 
 def read_back(tmp_path, lef, chip):
+    late = tmp_path / "xbr_top_slow_late.lib"
+    early = tmp_path / "xbr_top_slow_early.lib"
+    status, text = run(["python3", str(HANDOFF / "split_model.py"), "--model", str(CASES / "xbr_top.lib"),
+                        "--late", str(late), "--early", str(early)])
+    assert status == 0, text
     env = {"HANDOFF_CORNER": "slow", "HANDOFF_OUT": str(tmp_path),
            "HANDOFF_LEFS": f"{PLATFORM / 'lef/sg13g2_tech.lef'} {PLATFORM / 'lef/sg13g2_stdcell.lef'} {CASES / lef}",
-           "HANDOFF_LIBERTY": f"{SLOW_CELLS} {CASES / 'xbr_top.lib'}",
+           "HANDOFF_LIBERTY": str(SLOW_CELLS), "HANDOFF_MODEL_LATE": str(late), "HANDOFF_MODEL_EARLY": str(early),
            "HANDOFF_CHIP": str(CASES / chip), "HANDOFF_CHIP_SDC": str(CASES / "chip.sdc"),
            "HANDOFF_LINK_SDC": str(CASES / "xbr_top_func_slow.sdc"),
            "HANDOFF_FLAT_PORTS": str(CASES / "flat_ports.tsv")}
@@ -69,26 +74,53 @@ def test_model_against_flat_fails_where_model_reads_better(tmp_path):
 
 
 # The same small tables calibrate a small model: link0_rx_valid gets 0.311 + 0.005 ns on its setup
-# values, and the arc of link0_tx_valid moves 0.045 / 0.95 ns earlier, which its setup slack allows.
-# In calibrate_ports.tsv link0_rx_data[0] reads 0.040 ns better for setup, but the small model has
-# no such pin, and clkstop[0] reads 0.055 ns better for hold with only 0.008 ns of setup to give and
-# no clock-to-output arc to move.
+# values in both views, and the arcs of link0_tx_valid move (0.045 + 0.005) / 0.95 ns earlier in
+# the early view only. In calibrate_ports.tsv link0_rx_data[0] reads 0.040 ns better for setup, but
+# the small model has no such pin, and clkstop[0] reads 0.055 ns better for hold with no
+# clock-to-output arc to move.
 def test_calibration_fails_where_no_arc_takes_the_margin(tmp_path):
-    model = tmp_path / "xbr_top_slow.lib"
-    model.write_text((CASES / "calibrate_model.lib").read_text())
+    late = tmp_path / "xbr_top_slow_late.lib"
+    early = tmp_path / "xbr_top_slow_early.lib"
     command = ["python3", str(HANDOFF / "calibrate_model.py"), "--level", "top", "--corner", "slow",
-               "--model", str(model), "--flat-slacks", str(CASES / "flat_ports_small.tsv"),
+               "--late", str(late), "--early", str(early), "--flat-slacks", str(CASES / "flat_ports_small.tsv"),
                "--out", str(tmp_path / "margins.tsv")]
+    for view in (late, early):
+        view.write_text((CASES / "calibrate_model.lib").read_text())
     status, text = run(command + ["--model-slacks", str(CASES / "model_ports.tsv")])
     assert status == 0, text
-    edited = model.read_text()
-    assert edited.count('values("-3.18400");') == 2
-    assert edited.count('values("6.25260,6.35260");') == 2
+    for view in (late, early):
+        assert view.read_text().count('values("-3.18400");') == 2
+    assert late.read_text().count('values("6.30000,6.40000");') == 2
+    assert early.read_text().count('values("6.24740,6.34740");') == 2
+    for view in (late, early):
+        view.write_text((CASES / "calibrate_model.lib").read_text())
     status, text = run(command + ["--model-slacks", str(CASES / "calibrate_ports.tsv")])
     assert status == 1, text
-    assert "output clkstop[0] needs 0.054 ns earlier for hold, which setup does not allow" in text
-    assert ("FAIL top model calibration at slow: 2 pins have no arc to take their margin "
-            "['clkstop[0]', 'link0_rx_data[0]']") in text
+    assert ("FAIL top model calibration at slow: pins without an arc to take their margin: "
+            "1 in the late view ['link0_rx_data[0]'], 2 in the early view ['clkstop[0]', 'link0_rx_data[0]']") in text
+
+
+# split_model.py gives link0_tx_valid's first clock-to-output arc to the late view and its copy
+# to the early one, and stops on a copy without a related pin.
+def test_split_fails_on_arc_without_related_pin(tmp_path):
+    model = (CASES / "calibrate_model.lib").read_text()
+    arc = model[model.index("      timing() {\n        related_pin : \"clk\";\n        timing_type : rising_edge;"):]
+    arc = arc[:arc.index("\n      }\n") + len("\n      }\n")]
+    copy = arc.replace("6.30000,6.40000", "6.10000,6.20000")
+    command = ["python3", str(HANDOFF / "split_model.py"), "--model", str(tmp_path / "model.lib"),
+               "--late", str(tmp_path / "late.lib"), "--early", str(tmp_path / "early.lib")]
+    (tmp_path / "model.lib").write_text(model.replace(arc, arc + copy))
+    status, text = run(command)
+    assert status == 0 and "1 outputs with an early arc" in text, text
+    late = (tmp_path / "late.lib").read_text()
+    early = (tmp_path / "early.lib").read_text()
+    assert late.startswith("library (xbr_top_slow_late) {") and early.startswith("library (xbr_top_slow_early) {")
+    assert late.count("6.30000,6.40000") == 2 and "6.10000" not in late
+    assert early.count("6.10000,6.20000") == 2 and "6.30000" not in early
+    (tmp_path / "model.lib").write_text(model.replace(arc, arc + copy.replace('        related_pin : "clk";\n', "")))
+    status, text = run(command)
+    assert status == 1, text
+    assert "FAIL split_model" in text and "clock-to-output arc without related_pin" in text
 
 
 # layouts.py writes a top that places tile 1 at R0 and holds an older tile layout.

@@ -17,11 +17,14 @@ set out [setting HANDOFF_OUT]
 file mkdir $out
 
 # DESIGN
-# The top as its sign-off times it, with the four tiles through the tile's timing model, under the
-# same chip constraints and OCV as the flat reference.
+# The top with the four tiles through the late and early views of the tile's timing model, under
+# the same chip constraints and OCV as the flat reference. The top's sign-off reads one view a
+# corner (the tile's build view, from which both are split).
 foreach library [setting HANDOFF_LIBERTY] {
   read_liberty [input_file $library]
 }
+read_liberty -max [input_file [setting HANDOFF_MODEL_LATE]]
+read_liberty -min [input_file [setting HANDOFF_MODEL_EARLY]]
 read_verilog [input_file [setting HANDOFF_TOP_NETLIST]]
 link_design xbr_top
 set tiles [get_cells -filter "ref_name == xbr_tile" *]
