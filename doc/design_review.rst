@@ -315,11 +315,11 @@ unless it says otherwise.
      - high
      - The read-back applies the chip's OCV and compares every port with
        flat timing; the hand-off models carry the derates' cost and the
-       measured difference as margin; pins carry max_transition and
-       max_capacitance.
+       measured difference as margin, in a late view for setup and an early
+       view for hold; pins carry max_transition and max_capacitance.
      - ``make handoff`` (read-back ``model_vs_flat.txt`` at slow, typical
        and fast)
-     - partly open: the top model reads 0.018 ns better than flat timing at ``apb_ready`` at slow, whose setup leaves no room to correct it, and the tile models in place up to 0.171 ns; the read-back stops there (three attempts, ``runs/top/timing_models.rst``)
+     - fixed: the models are given as late and early views, calibrated apart, and no port or tile pin reads better than flat timing by more than 5 ps at slow, typical or fast (fourth attempt, ``runs/top/timing_models.rst``); the top's sign-off still reads the tile's one build view a corner, up to 0.318 ns better than flat timing across the tile boundary
    * - HR-3
      - The budgets in the hand-off sourced a script of the sign-off
        installation and read environment variables, and the top's SDC timed
@@ -372,7 +372,7 @@ unless it says otherwise.
      - ``make own-floorplan-targets``; bad case
        ``tests/cases/floorplan_targets/htree_trunk.def``;
        ``runs/top/clock_wiring.rst``
-     - open: drawn and routed clean in a trial, but on the release placement the trunk search found no clear route, so the release keeps the 1.0 wiring
+     - open: a second trial folds the trunk into two rows and routes clean (clock runs 0.54 um from other Metal5 wires, against 0.22 um), but its top fails sign-off on one spine net at 316.1 of 300 fF after three rounds of antenna repair, so the release keeps the 1.0 wiring
    * - HR-8
      - The release 1.0 closing run was moved forward twice while it ran, and
        two own checks were fixed and rerun after it.
@@ -380,7 +380,7 @@ unless it says otherwise.
      - One ``make signoff`` from a clean checkout of the release commit with
        an empty build folder, not moved, stopped or partly rerun.
      - ``runs/signoff_1_1.rst``
-     - done: the release run of commit 87fe2d1 gives SIGNOFF PASS at both levels and passes every own check; the hand-off read-back fails on the models (HR-2). An earlier run (9febafe) failed the top's hold by 0.020 ns (HR-9) and the strict antenna deck (HR-10)
+     - done: the release run of commit ffd8093 gives SIGNOFF PASS at both levels, passes every own check and reads the hand-off back at every corner. Earlier runs: 87fe2d1 failed the hand-off read-back on the models (HR-2), 9febafe the top's hold by 0.020 ns (HR-9) and the strict antenna deck (HR-10)
    * - HR-9
      - A release run of commit 9febafe missed the top's hold by 0.020 ns at fast from
        ``scan_in[8]`` to a matcher flop, after the flow's repair at global

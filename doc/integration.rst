@@ -9,28 +9,23 @@ xbr_top, and the sizes, clocks and budgets in Nahcolite-XBR specification.
 These notes give what the chip, its clock block and the link blocks must
 provide, and what the hand-off views contain.
 
-The figures come from the closing run, a clean ``make signoff`` at commit
-ed6d01c: the sign-off runs of both levels and the project's own checks on them.
-The top's abstract, its timing models and the chip-level read-back come from
-``make handoff``, rerun on the closing run's build after commit a3c5fe7, and
-the antenna result of the merged layout from ``make own-antenna-strict``,
-rerun the same way. The abstract's TopMetal2 corridor, the antenna areas of
-both abstracts, the plain SDC files with the link clock and their read-back
-come from a later rerun of ``make handoff`` on the same build with the current
-hand-off scripts, called the corridor rerun below. Every rerun read the closing
-run's layouts unchanged.
-Each table names the run that gave it. ``make handoff`` writes every view and
-report again from the current build, and the file named beside a figure is
-where it is read.
+Every figure below comes from the release 1.1 run, a clean ``make signoff``
+at commit ffd8093 (``runs/signoff_1_1.rst``), unless it says otherwise. The
+outline, pins, slacks, clock insertion and scan chains are those of the
+sign-off runs of both levels and of the project's own checks on them (under
+``build/own``). The abstracts, the pin figures of the Liberty models, the SDC
+files and the chip-level read-back come from the run's ``make handoff`` on the
+same build. Each table names its run, and the file named beside a figure is
+where it is read. ``make handoff`` writes every view and report again from the
+current build.
 
-Release 1.1 changed the layouts (``doc/release_notes.rst``). Its run
-(``runs/signoff_1_1.rst``) gives the figures of the Power section and of the
-README's table. The other tables below still give the figures of the release
-1.0 closing run and its reruns, as each names them, and were not renewed from
-the release 1.1 build; in that build the root corridor row lies at y
-1,422.00 um, and the read-back fails on the timing models at slow (top model
-0.018 ns better than flat timing at ``apb_ready``, tile models in place up to
-0.171 ns).
+Release 1.1 changed the layouts (Release notes, Release 1.1). The figures of
+release 1.0 that remain are there for comparison and say so, as in the Power
+section. The figures under Timing models were first taken from
+``make handoff`` with the scripts of commit ffd8093 on the build of commit
+87fe2d1 (``runs/top/timing_models.rst``), whose tile and top layouts the
+release 1.1 run repeats. The release 1.1 run's own ``make handoff`` gave the same figures
+(``read_back/*/model_vs_flat.txt`` and ``tile_vs_flat.txt``).
 
 Outline and pins
 ----------------
@@ -40,14 +35,14 @@ Outline and pins
 
    * - Block
      - Width x height (um)
-     - Source, closing run (commit ed6d01c)
+     - Source, release 1.1 run
    * - ``xbr_top``
      - 3,459.84 x 2,857.68
      - ``report.json`` of the top's sign-off run, ``die_width_um`` and
        ``die_height_um``
    * - ``xbr_tile``
      - 1,449.6 x 1,406.16
-     - ``xbr_tile/xbr_tile.lef``, SIZE
+     - ``xbr_tile/xbr_tile.lef`` of the hand-off, SIZE
 
 Every signal pin lies on the block's edge except the clock root pin. The link
 pins stand in line with the tile pins behind them, and the edge rows are
@@ -86,33 +81,34 @@ centered on the spine's vertical arm at a pitch of 4.8 um.
      - ``VDD`` and ``VSS`` straps
      - 38 ``VDD``, 39 ``VSS``
 
-The places and counts are those of the closing run's top layout
-(``layout/final.def`` of its sign-off run). The chip-level read-back of the
-hand-off rerun (``read_back/slow/summary.txt``) finds the same 1,237 signal
-pins on these edges and layers.
+The places and counts are those of the release 1.1 top layout
+(``layout/final.def`` of the top's sign-off run). The chip-level read-back of
+its ``make handoff`` (``read_back/slow/summary.txt``) finds the same 1,237
+signal pins on these edges and layers.
 
 The budgets assume a sg13g2_buf_4 driving each input and 10 fF of load on each
-output. The timing model gives these pin loads:
+output. The timing models give these pin loads, the same in the late and the
+early view:
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - Load at slow in fF (``xbr_top_slow.lib``, rerun on the closing run's
-       build after commit a3c5fe7)
+     - Load at slow in fF (``xbr_top_slow_late.lib``, ``make handoff`` of the
+       release 1.1 run)
    * - ``link*`` inputs
-     - 1.5 to 3.6
+     - 1.5 to 3.8
    * - ``clk``, ``pclk``
-     - 12.0, 74.3
+     - 11.3, 74.5
    * - ``apb_*`` inputs
-     - up to 123.4 (``apb_sel``)
+     - up to 107.9 (``apb_enable``)
    * - ``rst_n``, ``presetn``
-     - 129.5, 12.2
+     - 169.3, 9.7
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - 127.5, 29.6, up to 87.2
+     - 18.6, 19.1, up to 104.9
 
 The south-edge control pins carry the wire to their first buffer, so their
-loads are far above those of the link pins. Each pin's slew and load limits
+loads are several times those of the link pins. Each pin's slew and load limits
 are given under Timing models.
 
 Tile placements
@@ -125,7 +121,7 @@ Tile placements
      - Ports
      - Place
      - Orientation
-     - Origin in um (floorplan, closing run, commit ed6d01c)
+     - Origin in um (``build/top/floorplan.tcl``, release 1.1 run)
    * - ``u_tile0``
      - 0, 1
      - south-west
@@ -151,14 +147,14 @@ One LEF abstract (``SYMMETRY X Y``) and one Liberty model of ``xbr_tile`` serve
 all four placements. Mirroring keeps the link edge facing the die edge, the
 spine edge facing the vertical arm and the clock pin facing the horizontal
 channel, so no orientation needs a pin of its own. Mirroring changes no timing
-arc inside the tile. The floorplan targets check of the closing run found the
-four tiles at these orientations, and so did the GDS read-back of the hand-off
-rerun, which also found the tile's own 202,082 shapes, layer for layer, in the
-top's GDS. The chip sees only ``xbr_top``, and the tile's views are handed
-over for reference. The tile's Liberty views now carry the OCV margins and pin
-limits described under Timing models. The top's flow and sign-off time the
-tiles through these views, so the closing run's top figures were made with
-the earlier views, which had neither.
+arc inside the tile. The floorplan targets check of the release 1.1 run found
+the four tiles at these orientations, and so did the GDS read-back of its
+``make handoff`` (``read_back/gds.txt``), which also found the tile's own
+205,869 shapes, layer for layer, in the top's GDS. The chip sees only
+``xbr_top``, and the tile's views are handed over for reference. The tile's
+Liberty views carry the OCV margins and pin limits described under Timing
+models, and the top's flow and sign-off in the release 1.1 run timed the tiles
+through these views.
 
 Clock
 -----
@@ -166,9 +162,10 @@ Clock
 The chip's clock block drives the ``clk`` root pin at the spine center. The
 pin is a 3 x 3 um square on TopMetal1, and the chip reaches it on TopMetal2 with
 a TopVia2 onto the pin. The top has no TopMetal2 shapes but its supply straps.
-One ``VSS`` strap lies at the pin's own height, but it is cut over the arm
-between x 1,536.22 and 1,915.07 um, so a wire can run in along a row between
-straps and turn up or down the pin's column onto it.
+In the release 1.1 top layout one ``VSS`` strap lies at the pin's own height,
+but it is cut over the arm between x 1,536.22 and 1,915.07 um, so a wire can
+run in along a row between straps and turn up or down the pin's column onto
+it.
 
 The abstract leaves exactly one such route open on TopMetal2, from the nearest
 die edge that admits one. It is 6 um wide, a 2 um wire with 2 um of spacing on
@@ -181,24 +178,24 @@ database, so the route follows the strap width that the layout has.
 .. list-table::
    :header-rows: 1
 
-   * - Root route (corridor rerun)
+   * - Root route (``xbr_top/xbr_top.lef``, release 1.1 run)
      - Value
    * - edge
      - west
    * - row, wire center
-     - y 1,425.90 um, below the cut ``VSS`` strap
+     - y 1,422.00 um, below the cut ``VSS`` strap
    * - opening
-     - x 0 to 1,732.92 um in the row (y 1,422.90 to 1,428.90 um), then
+     - x 0 to 1,732.92 um in the row (y 1,419.00 to 1,425.00 um), then
        x 1,726.92 to 1,732.92 um up to y 1,431.84 um over the pin
    * - length
-     - 1,732.86 um
+     - 1,736.76 um
 
-The chip-level read-back of the corridor rerun found this route and no other
-TopMetal2 opening outside the strap bands. With the straps widened to 10 um on
-the same center lines, the row below the cut strap narrows to 4.02 um. On a
-copy of the closing database with the straps widened that way, the script put
-the row at y 1,438.00 um, above the cut strap, and the read-back passed. The
-route is for the clock alone. The pin drives one sg13g2_buf_8.
+The row lies in the 7.92 um gap between the ``VDD`` strap below it (top edge
+at y 1,417.08 um) and the cut ``VSS`` strap (y 1,425.00 to 1,435.00 um). The
+chip-level read-back of the release 1.1 run found this route and no other
+TopMetal2 opening outside the strap bands (``read_back/slow/summary.txt``).
+The route is for the clock alone. The pin drives one sg13g2_buf_8
+(``clk_root_buffer``).
 
 Our tree runs from the root pin through a shared trunk, the H-tree to one tap
 per tile and the tiles' own trees. The insertion to every flop and SRAM clock
@@ -207,30 +204,30 @@ pin, as the midpoint of early and late arrival in flat timing, is:
 .. list-table::
    :header-rows: 1
 
-   * - Figure (flat timing, closing run, commit ed6d01c)
+   * - Figure (flat timing, release 1.1 run)
      - slow
      - fast
    * - insertion, every register
-     - 4.781 to 5.027 ns
-     - 2.019 to 2.123 ns
+     - 4.719 to 5.013 ns
+     - 1.993 to 2.123 ns
    * - mean insertion
-     - 4.877 ns
-     - 2.076 ns
+     - 4.888 ns
+     - 2.075 ns
    * - skew with 5% derate, trunk credit taken
-     - 0.418 ns
-     - 0.175 ns
+     - 0.472 ns
+     - 0.204 ns
    * - spread of the four tap arrivals
-     - 2.7 ps
-     - 2.5 ps
-   * - clock tree path arcs of the top's model, min and max (hand-off rerun
-       on the closing run's build after commit a3c5fe7)
-     - 4.740, 4.986 ns
-     - 2.005, 2.109 ns
+     - 2.2 ps
+     - 1.5 ps
+   * - clock tree path arcs of the top's model, rising edge, min and max
+       (``make handoff`` of the release 1.1 run)
+     - 4.680, 4.974 ns
+     - 1.980, 2.110 ns
 
 The specification's window is 4.6 to 5.1 ns at slow. The link blocks are
 clocked from the same root and must have 5.1 ns of insertion at slow and our
-mean insertion scaled by the same ratio at other corners, which is 2.171 ns at
-fast (5.1 x 2.076 / 4.877). Flat timing takes the link blocks' clock at these
+mean insertion scaled by the same ratio at other corners, which is 2.165 ns at
+fast (5.1 x 2.075 / 4.888). Flat timing takes the link blocks' clock at these
 values with 5% on either side, and the hand-off ships it the same way, as a
 virtual clock ``link_clk`` in the functional SDC of each corner. The link ports
 are timed against it there, not against our own mean arrival.
@@ -238,7 +235,7 @@ are timed against it there, not against our own mean arrival.
 .. list-table::
    :header-rows: 1
 
-   * - ``link_clk`` source latency (corridor rerun)
+   * - ``link_clk`` source latency (release 1.1 run)
      - early (ns)
      - late (ns)
      - File
@@ -247,20 +244,23 @@ are timed against it there, not against our own mean arrival.
      - 5.355
      - ``xbr_top/xbr_top_func_slow.sdc``
    * - fast
-     - 2.062
-     - 2.279
+     - 2.057
+     - 2.274
      - ``xbr_top/xbr_top_func_fast.sdc``
 
 The hand-off computes the fast figure from the two ``mean_insertion_ns`` files
 of flat timing and stops if it differs from the latency that the flat timing
 summary reports. No typical figure is given, because flat timing runs at slow
-and fast only. A link block whose clock lands later than that
-by more than the link output hold slack (0.424 ns at slow, 0.130 ns at fast),
-or earlier by more than the link input hold slack (0.633 ns, 0.217 ns), misses
-hold, and the link ports must then be timed again.
+and fast only. A link block whose clock lands later than that by more than
+the link output hold slack (1.254 ns at slow, 0.459 ns at fast), or earlier by
+more than the link input hold slack (0.788 ns, 0.272 ns), misses hold, and the
+link ports must then be timed again. Flat timing of the release 1.1 run also
+gives the range of link insertion over which every link port passes setup and
+hold (``link_window``): 4.271 to 6.294 ns at slow and 1.879 to 2.602 ns at
+fast.
 
 ``pclk`` enters on Metal2 in the north edge row and has its own tree, with
-0.31 to 0.32 ns of insertion at slow in the top's model. It is asynchronous to
+0.30 to 0.31 ns of insertion at slow in the top's model. It is asynchronous to
 ``clk``, and the only paths between the two are the APB crossing and the reset
 synchronizers, each bounded in the constraints.
 
@@ -285,49 +285,49 @@ then shows each budget held on the routed top:
    * - link inputs
      - 3.5
      - 3.0, against the link blocks' clock
-     - 2.537 / 4.213
-     - 0.633 / 0.217
+     - 2.481 / 4.176
+     - 0.788 / 0.272
    * - link outputs
      - 3.5
      - 3.0, against the link blocks' clock
-     - 2.913 / 4.311
-     - 0.424 / 0.130
+     - 1.869 / 3.899
+     - 1.254 / 0.459
    * - tile to spine
      - 5.76, of which the tile takes 2.5
      -
-     - 0.189 / 5.162
-     - 1.017 / 0.367
+     - 0.191 / 5.209
+     - 0.908 / 0.327
    * - spine to tile
      - 5.76
      -
-     - 4.729 / 6.885
-     - 0.711 / 0.206
+     - 3.647 / 6.608
+     - 0.610 / 0.175
    * - test ports, ``func``
      - 5.76
      - 3.0
-     - 2.590 / 4.114
-     - 0.414 / 0.115
+     - 2.013 / 4.044
+     - 0.680 / 0.249
    * - test ports, ``shift``
      - 12.0
      - 10.0
-     - 27.081 / 28.604
-     - 0.414 / 0.115
+     - 26.503 / 28.534
+     - 0.680 / 0.249
    * - clock stop
      -
      - 3.8
-     - 2.716 / 3.825
-     - 1.205 / 0.407
+     - 2.797 / 3.851
+     - 1.095 / 0.361
    * - APB
      -
      - 11.0
-     - 5.890 / 7.672
-     - 0.523 / 0.171
+     - 6.157 / 7.750
+     - 0.654 / 0.217
 
 Every minimum delay is 0.0 ns. The figures are the interface table of the
-closing run's flat timing summaries (``flat_timing/*/summary.txt`` under the
-own checks' folder), mode ``func`` unless marked. Inside the tile the worst
-slack is +0.393 ns for setup at slow and +0.044 ns for hold at fast, inside
-the spine +0.504 ns and +0.107 ns.
+release 1.1 run's flat timing summaries (``flat_timing/*/summary.txt`` under
+the own checks' folder), mode ``func`` unless marked. Inside the tile the
+worst slack is +0.223 ns for setup at slow and +0.029 ns for hold at fast,
+inside the spine +0.337 ns and +0.093 ns.
 
 Timing models
 -------------
@@ -348,9 +348,13 @@ its worst path in the session that writes the model, measured with the derates
 on and then off (``flow/handoff/model_margins.tcl``). At slow the top's inputs
 get 0.032 to 0.318 ns and the tile's 0.073 to 0.123 ns. An output whose latest
 and earliest arrival differ gets a second clock-to-output arc that carries the
-earliest (only ``apb_ready`` has one). Note that OpenSTA reports both arcs
-with the first one's delay (``report_edges``), so the second arc does not
-change hold there.
+earliest. OpenSTA times both arcs with the first one's delay, so the hand-off
+gives each corner as two libraries, ``xbr_top_CORNER_late.lib`` and
+``xbr_top_CORNER_early.lib`` (``flow/handoff/split_model.py``). A chip's STA
+must read the late view for setup and the early view for hold, in OpenSTA with
+``read_liberty -max`` and ``read_liberty -min``. The late view keeps each
+output's first arc and the early view its copy. Every other group is the same
+in both views until calibration.
 
 The read-back holds every model to both levels flat, port by port. Both sides
 are timed under the chip's own constraints (``flow/handoff/chip.sdc``) with
@@ -359,8 +363,9 @@ inside, and the link blocks' clock from the functional SDC of the corner. Typ
 ships no such SDC, so there the flat reference scales the clock by our mean
 insertion and writes it for the read-back (``read_back/typ/link_clk_typ.sdc``).
 The top's model is compared at the chip's ports and the tile's model at the
-2,692 signal pins of the four tiles in place, inside the top as its sign-off
-times it. A port may read better through a model than flat by at most 5 ps
+2,692 signal pins of the four tiles in place. A tile pin's figure is the worst
+slack of the paths through it (``find_timing_paths``), since the slack
+property of a pin inside a path read up to 0.17 ns above that. A port may read better through a model than flat by at most 5 ps
 (``model_vs_flat.py``), because the model's output arcs interpolate the
 driver's delay over a seven-point load axis and its check arcs are scalar, so
 they ignore the slew of the chip's driver. The 35 unread or tied APB pins are
@@ -370,42 +375,38 @@ Calibration
 ~~~~~~~~~~~
 
 The margins above leave residuals that we could not trace to one cause in the
-sessions that write the models:
+sessions that write the models. Through the top's model most outputs read
+0.02 to 0.06 ns better for hold than flat timing and about as much worse for
+setup, and some APB and scan inputs up to 0.118 ns better for hold. The tile's
+build view reads up to 0.318 ns better for setup from the spine. Giving the
+tile's clock pin the slew of the top's tap buffer when the views are written
+made that worse, so the views keep the ideal edge.
 
-* Outputs read 0.02 to 0.07 ns better for hold and about as much worse for
-  setup, so their clock-to-output arc lands late by a nearly constant amount.
-* ``apb_sel`` and ``scan_in[3]`` read up to 0.133 ns better for hold. Turning
-  clock reconvergence pessimism removal off while the margins are measured
-  left them unchanged, so the budget's reference register is not the cause.
-* The tile's views read up to 0.285 ns better for setup from the spine. Giving
-  the tile's clock pin the slew of the top's tap buffer (0.093 ns at slow) when
-  the views are written made this 0.334 ns, so the views keep the ideal edge.
-
-``make handoff`` therefore calibrates the hand-off's copies of both models
-against the flat reference, in two passes per corner
+``make handoff`` therefore calibrates the hand-off's late and early views of
+both models against the flat reference, in two passes per corner
 (``flow/handoff/calibrate_model.py``). The first pass times each model as the
 read-back does (``flow/handoff/model_ports.tcl`` and ``tile_in_place.tcl``,
 ``read_back/*/first/``). Each pin that reads better than flat by more than the
-tolerance then gets a margin:
+tolerance then gets a margin that makes it read worse by the tolerance:
 
-* An input gets the difference plus the tolerance on its setup or hold values.
-* An output has one clock-to-output arc for both checks, so the arc is moved.
-  It moves earlier by the hold difference, or later by the setup difference
-  plus the tolerance, as far as the other check allows within the tolerance.
-  Where it cannot, the arc goes halfway and the residual is printed.
-* A tile pin takes the largest difference of its four placements.
+* An input gets the difference plus the tolerance on its setup or hold values,
+  in both views.
+* An output's clock-to-output arcs move later in the late view by what setup
+  needs, and earlier in the early view by what hold needs, each divided by the
+  chip's derate on the arc (1.05 and 0.95).
+* A tile pin takes the largest difference of its four placements in each view.
 
 The margins are listed in ``read_back/*/top_calibration.tsv`` and
 ``tile_calibration.tsv`` (for an output, a later move in the setup column and
 an earlier one as a negative hold figure). The second pass is the read-back
-itself, and it must find no pin beyond the tolerance. The tile's views that the
-top's flow and sign-off read are not calibrated, since the calibration needs
-the finished top.
+itself, and it must find no pin beyond the tolerance. The tile's view that the
+top's flow and sign-off read is not calibrated, since the calibration needs
+the finished top, and ``signoff run`` takes one Liberty file for each corner
+of a macro.
 
-The calibration rerun (``make handoff`` on the closing run's build, with the
-tile's views rewritten by ``flow/tile/write_views.tcl``) gave the largest
-amount by which one port reads better through the top's model than flat, in
-ns, setup / hold:
+``make handoff`` with the scripts of commit ffd8093 on the release 1.1 build
+gave the largest amount by which one port reads better through a model than
+flat, in ns, setup / hold:
 
 .. list-table::
    :header-rows: 1
@@ -416,99 +417,82 @@ ns, setup / hold:
      - calibrated, typ
      - calibrated, fast
    * - link inputs
-     - -0.002 / 0.005
-     - -0.002 / 0.005
+     - -0.002 / 0.004
+     - -0.002 / 0.004
      - -0.001 / 0.003
      - -0.001 / 0.002
    * - link outputs
-     - -0.042 / 0.044
-     - 0.004 / 0.001
-     - 0.004 / 0.001
-     - 0.003 / 0.000
+     - -0.042 / 0.045
+     - -0.042 / -0.005
+     - -0.026 / -0.005
+     - -0.017 / -0.005
    * - clock stop
-     - -0.008 / 0.006
-     - -0.001 / 0.000
+     - -0.007 / 0.006
+     - -0.007 / -0.005
      - -0.005 / 0.004
      - -0.003 / 0.003
    * - APB inputs
-     - -0.005 / 0.133
+     - -0.005 / 0.118
      - -0.005 / 0.005
      - -0.003 / 0.005
      - -0.002 / 0.003
    * - APB outputs
-     - -0.045 / 0.067
-     - -0.005 / 0.004
-     - -0.005 / 0.001
-     - 0.005 / 0.005
+     - -0.045 / 0.039
+     - -0.045 / -0.005
+     - -0.026 / -0.005
+     - -0.017 / -0.005
    * - scan inputs
-     - -0.004 / 0.098
+     - -0.004 / 0.116
      - -0.004 / 0.005
-     - -0.002 / 0.005
+     - -0.002 / 0.003
      - -0.002 / 0.003
    * - scan outputs
-     - -0.007 / 0.042
-     - -0.000 / 0.000
+     - -0.007 / 0.053
+     - -0.007 / -0.005
      - -0.004 / 0.004
-     - -0.002 / 0.003
-
-The top's model passes at every corner. The tile's model in place does not
-(``read_back/*/tile_vs_flat.txt``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tile pins
-     - first pass, slow
-     - calibrated, slow
-     - calibrated, typ
-     - calibrated, fast
-   * - link inputs
-     - 0.030 / 0.083
-     - 0.003 / 0.003
-     - 0.004 / 0.004
+     - -0.003 / 0.003
+   * - tile: link inputs
+     - 0.043 / 0.081
+     - 0.004 / 0.000
+     - 0.004 / 0.005
      - 0.005 / 0.005
-   * - link outputs
-     - 0.144 / 0.092
-     - 0.006 / 0.015
-     - 0.006 / 0.006
-     - 0.004 / 0.001
-   * - test pins
-     - 0.243 / 0.058
-     - -0.005 / 0.001
-     - -0.005 / 0.004
-     - -0.002 / 0.000
-   * - spine to tile
-     - 0.285 / 0.035
+   * - tile: link outputs
+     - 0.147 / -0.002
+     - 0.001 / -0.002
+     - -0.001 / 0.005
+     - -0.037 / -0.004
+   * - tile: test pins
+     - 0.199 / 0.055
+     - -0.005 / -0.005
+     - -0.005 / 0.003
+     - -0.005 / -0.005
+   * - tile: spine to tile
+     - 0.318 / 0.033
+     - -0.001 / 0.005
      - 0.005 / 0.005
-     - -0.005 / 0.005
-     - 0.005 / 0.004
-   * - tile to spine
-     - 0.140 / -0.002
-     - -0.004 / 0.034
-     - 0.012 / 0.016
-     - 0.027 / 0.009
+     - 0.005 / 0.002
+   * - tile: tile to spine
+     - 0.188 / -0.003
+     - 0.004 / -0.003
+     - 0.005 / 0.005
+     - -0.024 / -0.004
 
-One model serves four placements, and some tile outputs read better for setup
-in one placement and for hold in another (``cfg_rdata``, ``end_left``,
-``xb_data``), which no single arc corrects. A pin's figure also depends on the
-calibrated pins at the far end of its paths, so the second pass finds up to
-0.034 ns on pins that the first pass left alone. A second calibration pass on
-the slow corner did not converge. Until the tile's model is written with
-separate early and late views, the top's sign-off figures across the tile
-boundary can be up to 0.034 ns too good, and the flat timing of the own checks
-is the figure that counts there.
+Both models pass at every corner (``read_back/*/model_vs_flat.txt`` and
+``tile_vs_flat.txt``). The first-pass column of the tile rows is the tile's
+build view, which the top's sign-off reads (its two views differ there by
+under 1 ps at one output), so the top's sign-off figures
+across the tile boundary can be up to 0.318 ns too good for setup and
+0.081 ns for hold, and the flat timing of the own checks is the figure that
+counts there.
 
-Scan outputs at fast
-~~~~~~~~~~~~~~~~~~~~
+Scan outputs
+~~~~~~~~~~~~
 
-With the top's model now matching flat timing, the read-back reports what flat
-timing already showed under the chip's constraints: hold at ``scan_out`` misses
-by 0.071 ns at fast (``scan_out[9]``) and 0.014 ns at typ, against
-``link_clk`` with 0.0 ns of output delay in ``func``. The chip's constraints
-time the scan outputs in ``func`` as if chip logic took them on the link
-blocks' clock. Whether the chip needs that, or times them in ``shift`` only,
-is the chip team's decision. Until it is made the read-back fails on this
-figure at typ and fast.
+The chip's constraints time the scan outputs in ``func`` as if chip logic took
+them on the link blocks' clock, with 0.0 ns of output delay. The flow asks the
+chain ends the link outputs' extra hold, and through the early view
+``scan_out`` hold is +0.274 ns at fast (flat +0.279 ns). Whether the chip
+needs that, or times them in ``shift`` only, is the chip team's decision.
 
 Slew and load limits
 ~~~~~~~~~~~~~~~~~~~~
@@ -517,9 +501,10 @@ Every input pin of both models carries ``max_transition``, the lowest limit of
 the cell pins that it drives (2.507 ns at every corner for the kit's cells).
 Every output carries ``max_capacitance``, its driver's limit less the load
 that the model already gives the pin, and no more than the largest load of its
-delay tables. For the top this is 0.219 to 2.398 pF at slow, 0.30 pF for most
-link pins and 2.31 pF for ``clkstop``. The tile's outputs get 0.213 to
-0.492 pF. The 24 APB inputs that reach no cell have no limit.
+delay tables. In the models of the release 1.1 run this is 0.185 to 2.398 pF
+for the top at slow, 0.30 pF for every link output and 2.27 to 2.31 pF for
+``clkstop``. The tile's outputs get 0.185 to 0.300 pF. The 24 APB inputs that
+reach no cell have no limit.
 
 Link blocks
 -----------
@@ -609,26 +594,26 @@ input and output delay at the die edge.
    * - Chains
      - Clock
      - Place
-     - Flops each (scan shift, closing run, commit ed6d01c)
+     - Flops each (scan shift, release 1.1 run)
    * - 0, 2, 4, 6
      - ``clk``
      - port 0 side of tiles 0 to 3
-     - 2,107
+     - 2,101
    * - 1, 3, 5, 7
      - ``clk``
      - port 1 side of tiles 0 to 3
-     - 2,147
+     - 2,153
    * - 8, 9
      - ``clk``
      - spine, west and east of the arm's center line
-     - 512, 407
+     - 519, 400
    * - 10
      - ``pclk``
      - spine, APB domain
      - 51
 
-The 11 chains hold 17,986 flops. One load of the longest chain takes 2,147
-shifts, 85.9 us at 25 MHz. Each chain runs on one clock, so no lockup latch is
+The 11 chains hold 17,986 flops. One load of the longest chain takes 2,153
+shifts, 86.1 us at 25 MHz. Each chain runs on one clock, so no lockup latch is
 needed.
 
 Power
@@ -637,7 +622,10 @@ Power
 The supply nets are ``VDD`` and ``VSS``. Their pins are horizontal TopMetal2
 straps 10 um wide, one of each net every 75.6 um, that run across the die from
 the west edge to the east edge. One ``VSS`` strap, at y 1,430 um, is cut over
-the clock root pin, and its two halves each reach one edge.
+the clock root pin. Its halves end short of the die edge, at x 9.82 um and
+3,441.47 um, where the other straps end at 0.96 um and 3,458.88 um. The
+abstract leaves TopMetal2 open between those ends and the edge, and the chip
+must draw its joints to them there.
 
 The chip feeds the block at the die edge only, since nothing lies above
 TopMetal2 in this kit and the chip places no bump over the block. At the west
@@ -690,12 +678,14 @@ Metal fill and density
 
 No metal fill is inserted in the block, and the chip's fill is expected to
 bring every layer to its minimum. ``make own-density`` runs the kit's density
-rules on the merged top GDS and measures every window. On the release 1.0
-build it found no window over a maximum on any layer, and every metal layer
-under its minimum (Own checks). Metal5 needs the most (3.2 to 10.7% a window),
-then TopMetal2 and TopMetal1 (5.9% and 9.7% overall) and Metal2 and Metal4
-(about 14.5% overall). Activ is over the window minimum everywhere (29.8 to
-35.0%) and 2.1% short of the overall 35%.
+rules on the merged top GDS and measures every window. In the release 1.1 run
+it found no window over a maximum on any layer, and Metal1 to Metal5 and
+TopMetal1 under their minimum (``density/summary.txt`` of the own checks).
+Metal5 needs the most (3.1 to 10.6% a window, 8.2% overall), then TopMetal1
+(9.7% overall) and Metal4 and Metal2 (14.5% and 15.0% overall). TopMetal2,
+with the 10 um straps, is at 26.9% overall, over its 25% minimum. Activ is over
+the window minimum everywhere (29.8 to 35.0%) and 2.0% short of the overall
+35%.
 
 The chip's fill may go anywhere in the block except:
 
@@ -706,10 +696,17 @@ The chip's fill may go anywhere in the block except:
 * inside the outlines of the 16 SRAMs, whose layouts carry no fill exclusion
   layer, unless the SRAM's datasheet allows it.
 
+Every fill shape stays unconnected, at the kit's fill spacing from our wires,
+pins and straps. Fill is drawn against the merged layout, not against the
+abstract, whose obstructions cover the whole outline, and it goes into the
+TopMetal2 gaps over the block only after the clock route is drawn, keeping
+clear of it. The sign-off DRC of both levels did not check density.
+
 Our timing was closed without fill. The tile-to-spine paths have about 0.19 ns
-of setup slack at slow and the link outputs the hold margin given under
-Timing views, so fill over the spine and the port strips should stay near the
-minima, and the chip must time the block again with its fill extracted.
+of setup slack at slow in the release 1.1 run and the link outputs the hold
+margin given under Clock, so fill over the spine and the port strips should
+stay near the minima, and the chip must time the block again with its fill
+extracted.
 
 Keep-outs and blockages
 -----------------------
@@ -722,25 +719,6 @@ pin. Pins are reached from outside the
 outline, on Metal3 at the west and east edges and on Metal2 at the north and
 south edges. Any halo round the block is the chip's choice, since our port
 buffers stand inside the block's own 30 um strips.
-
-Metal fill and density
-----------------------
-
-Neither level inserts metal fill, and the sign-off DRC of both levels did not
-check density. The chip's fill is expected to cover the block, and it must
-keep to these rules:
-
-* Every fill shape stays unconnected, at the kit's fill spacing from our
-  wires, pins and straps.
-* Fill is drawn against the merged layout, not against the abstract, whose
-  obstructions cover the whole outline.
-* Fill goes into the TopMetal2 gaps over the block only after the clock route
-  is drawn, and then keeps clear of it.
-
-The SRAM layouts inside the tiles carry no fill-exclusion layer. Whether fill
-may enter them is for the chip's fill flow and the SRAM's datasheet, and we did
-not check it. Our timing was closed without fill, so fill adds coupling
-capacitance that our SPEF does not hold.
 
 Hand-off views
 --------------
@@ -784,7 +762,7 @@ included, is read back on the same netlist and SPEF, and must hold only
 comments and single SDC commands whose arguments are numbers, options, names
 and object queries, and time the design as the committed file does. The
 read-back stops on a variable, an expression or a sourced script. In the
-corridor rerun all seven files passed (``read_back/sdc.txt``). The hand-off
+release 1.1 run all seven files passed (``read_back/sdc.txt``). The hand-off
 also carries the flat timing reports at slow and fast in both modes
 (``flat_timing/``) and the H-tree script (``htree/``).
 
@@ -798,7 +776,7 @@ tile pin takes the tile's areas.
 .. list-table::
    :header-rows: 1
 
-   * - Pins with antenna areas (corridor rerun)
+   * - Pins with antenna areas (release 1.1 run)
      - ``xbr_top``
      - ``xbr_tile``
    * - inputs with gate area
@@ -814,11 +792,11 @@ tile pin takes the tile's areas.
 The 24 top inputs without gate area are read by no cell. The chip-level
 read-back draws two Metal3 wires in the margin beside the block and runs
 ``check_antennas`` on them. Each wire holds twice the metal area that the
-cumulative ratio of 200 allows on its input's gate alone. In the corridor
-rerun, 361.4 um on ``link0_rx_data[1]`` alone (0.1807 um2 of gate) gave one
+cumulative ratio of 200 allows on its input's gate alone. In the release 1.1
+run, 218.4 um on ``link0_rx_data[1]`` alone (0.1092 um2 of gate) gave one
 violation, and the same length joining ``link0_rx_data[0]`` to
 ``link0_tx_data[0]`` gave one violation without the output and none with its
-0.7086 um2 of diffusion.
+0.7086 um2 of diffusion (``read_back/slow/summary.txt``).
 
 H-tree
 ------
@@ -835,7 +813,7 @@ leaf arrival is 0.13 ns short of the middle of the 4.6 to 5.1 ns window. It is
 rerun by ``make top-cts``, which starts the clock tree stage again whenever
 the script, the tile's views or the placed top change.
 
-In the closing run's layout the two arms and the four tap nets run on Metal5
+In the release 1.1 layout the two arms and the four tap nets run on Metal5
 (horizontal) and TopMetal1 (vertical), as ``flow/top/htree_wires.tcl`` draws
 them after the last legalization, just before global routing.
 ``flow/top/htree_release.tcl`` turns them into routed wires after detailed
@@ -848,20 +826,21 @@ Not checked
 -----------
 
 * No crosstalk or noise analysis was run at either level.
-* The models are nominal, as given under Timing models, and the top's sign-off
-  timed the tiles through their own nominal models. Flat timing is the only
-  figure with the derates on both levels.
+* The top's sign-off times the tiles through the tile's build view, which
+  reads up to 0.318 ns better than flat timing across the tile boundary
+  (Timing models). Flat timing is the only figure with the derates on both
+  levels.
 * The SRAM's fast view is characterized at -55 C and the cells' at -40 C, so
   fast-corner figures on SRAM pins are estimates.
-* IR drop with the straps fed at their ends only, and electromigration at the
-  chip's joints, were not analysed.
+* The IR drop figures are static, with ideal supplies at the feed points, and
+  electromigration at the chip's joints was not analysed.
 * The abstracts carry gate and diffusion areas but no ANTENNAPARTIALMETALAREA,
   so the chip's check does not count our metal on a net that crosses the
   edge, and the merged layout should still be checked. Inside the block, the
   kit's antenna deck in its stricter form found no marker in the merged top
-  GDS (``make own-antenna-strict``, rerun on the closing run's build after
-  commit a3c5fe7).
+  GDS (``make own-antenna-strict`` in the release 1.1 run).
 * No ``link_clk`` figure is shipped for the typical corner.
-* Density, and DRC of the block inside the chip, were not checked.
-* The typical models were written and not read back, and the clock route to
-  the root pin was checked by geometry, not routed.
+* Sign-off does not check density (``make own-density`` measures it, as given
+  under Metal fill and density), and DRC of the block inside the chip was not
+  checked.
+* The clock route to the root pin was checked by geometry, not routed.

@@ -49,8 +49,15 @@ Timing views
   top model, and every tile pin in place, with flat timing under the same
   constraints at slow, typical and fast.
 * The hand-off models carry the derates' cost on their input checks and then
-  the measured difference from flat timing as margin, so that no top port
-  reads better than flat timing by more than 5 ps.
+  the measured difference from flat timing as margin, so that no top port or
+  tile pin reads better than flat timing by more than 5 ps.
+* Each corner's model is given as a late view and an early view, read with
+  ``read_liberty -max`` and ``-min``. One clock-to-output arc served setup
+  and hold before, and OpenSTA gave a second, earlier arc the first one's
+  delay, so an output could not be corrected for hold without spoiling setup
+  (``apb_ready``), nor a tile output for four placements at once.
+* Tile pins in place are timed by the worst path through them. OpenSTA's
+  slack property of a pin inside a path read up to 0.17 ns above it.
 * Model pins carry max_transition and max_capacitance.
 * Every hand-off SDC, the tile's budgets included, ships as plain commands and
   is read back. The top's functional SDC ships once per corner with the link
@@ -123,9 +130,9 @@ Figures
    * - IR drop, tile / both levels
      - 0.071% / 0.19%
      - 0.045% / 0.32%
-   * - top model against flat timing, worst port
-     - 0.31 ns better (link inputs)
-     - 0.018 ns better (``apb_ready``, slow); tile models in place up to 0.171 ns
+   * - models against flat timing, worst port or tile pin
+     - 0.31 ns better (top, link inputs)
+     - within 0.005 ns at slow, typical and fast
    * - link insertion window at fast
      - 1.942 to 2.295 ns
      - 1.879 to 2.602 ns
@@ -147,8 +154,9 @@ Figures
 
 The tile lost setup, from +0.393 to +0.223 ns. Its first release run had
 +0.300 ns, and the 0.077 ns that came with the SRAM LEF copy were not traced
-to a path. The top's setup and hold stayed at their 1.0 figures. Only the hand-off's model read-back is
-open (``signoff/pending``).
+to a path. The top's setup and hold stayed at their 1.0 figures. ``signoff/pending`` is
+empty. The release run of commit 87fe2d1 built the same layouts and failed
+only the hand-off's model read-back, which commit ffd8093 mends.
 
 Release 1.0
 -----------

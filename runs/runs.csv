@@ -35,3 +35,7 @@ top-route-10,xbr_top,9febafe,signoff,0.109,0.0,-0.020,0,0,221086,"release 1.1 ru
 top-route-11,xbr_top,e266f36,signoff,0.190,0.0,0.077,0,0,222108,"release run of e266f36: 0.2 ns more hold asked at the scan and APB inputs; SIGNOFF PASS, 30 checks; strict antenna 12 markers in the tile; hand-off stopped at the models"
 tile-route-6,xbr_tile,87fe2d1,signoff,0.223,0.0,0.029,0,0,458553,"release 1.1 run: no shared tie on SRAM pins, SRAM LEF gate areas net of the macro's own metal; SIGNOFF PASS, 29 checks; IR 0.045%; strict antenna 0 markers"
 top-route-12,xbr_top,87fe2d1,signoff,0.239,0.0,0.093,0,0,217850,"release 1.1 run: SIGNOFF PASS, 30 checks; IR 0.277%; flat +0.191/+0.029 ns; hand-off read-back fails on the models (tile in place 0.171 ns)"
+top-handoff-1,xbr_top,ffd8093,handoff,,,,,,,"make handoff with the late and early model views on the 87fe2d1 build: top and tile models within 0.005 ns of flat timing at slow, typ and fast; GDS and SDC read-backs pass"
+top-clock-2,xbr_top,3641d1a,signoff,0.169,0.0,0.098,0,0,,"trial, not landed: root net, trunk and split drawn with the trunk folded into two rows (runs/top/clock_wiring_fold.patch); SIGNOFF FAIL on one net at 316.1 of 300 fF; flat +0.120/+0.029 ns"
+tile-route-7,xbr_tile,ffd8093,signoff,0.223,0.0,0.029,0,0,458553,"release 1.1 run: same layout and figures as 87fe2d1; SIGNOFF PASS, 29 checks"
+top-route-13,xbr_top,ffd8093,signoff,0.239,0.0,0.093,0,0,217850,"release 1.1 run: same layout and figures as 87fe2d1; SIGNOFF PASS, 30 checks; every own check passes; hand-off read back at every corner"

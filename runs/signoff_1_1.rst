@@ -2,11 +2,12 @@ Release 1.1 run
 ===============
 
 One ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
-87fe2d1 with an empty build folder, with the locked limits beside the clone.
+ffd8093 with an empty build folder, with the locked limits beside the clone.
 Nothing in the clone was changed while it ran, and no step was stopped or run
-again inside it. It started at 07:38:16 UTC and ended after 6,488 s (1 h
-48 min) with exit status 2, from the hand-off only. ``signoff run --release``
-followed at both levels on the same build, into folders of their own.
+again inside it. It started at 11:14:13 UTC and ended after 8,733 s (2 h
+26 min) with exit status 0. Other jobs shared the machine's cores for most of
+that time. ``signoff run --release`` followed at both levels on the same
+build, into folders of their own.
 
 Verdicts
 --------
@@ -50,7 +51,19 @@ Earlier release runs
   antenna deck, and stopped at the hand-off's models.
 * Commit 87fe2d1 keeps the tie cells of SRAM pins apart and gives the flow the
   SRAM's own metal in its pin gate areas (``runs/tile/15_sram_antenna.rst``).
-  It is the release.
+  Its run took 6,488 s and ended with exit status 2: both levels passed
+  sign-off and every own check, and the hand-off stopped on the models::
+
+      FAIL top model at slow: apb_outputs hold: apb_ready reads 0.018 ns better through the model than flat (1.316 against 1.297 ns)
+      FAIL tile model at slow: tile_to_spine hold: u_tile2/end_left1[0] reads 0.171 ns better through the model than flat (1.453 against 1.282 ns)
+      FAIL tile model calibration at typ: output cfg_rdata[0] reads better than flat for both setup (0.007 ns) and hold (0.006 ns), so no shift of its arc corrects it
+
+* Commit ffd8093 changes only the hand-off scripts: the models as late and
+  early views, calibrated apart, and tile pins timed by their worst path
+  (``runs/top/timing_models.rst``). Its run built the same layouts as that of
+  87fe2d1: every figure of both sign-off reports and every own check's figure
+  is the same to the last digit, and only run times differ. It is the
+  release.
 
 Figures
 -------
@@ -122,21 +135,25 @@ Every line of ``make own-checks`` in the run passed:
 Hand-off
 --------
 
-``make handoff`` wrote every view and passed the plain-SDC read-back of all
-seven SDCs, the abstract, corridor (row at y 1,422.00 um, 2.00 um wire at
-2.00 um spacing, no TopMetal2 opening outside it and the supply bands), the
-antenna cases and every port group of the chip-level timing at slow. It then
-failed on the models::
+``make handoff`` wrote every view and read it back. The plain-SDC read-back
+passed for all seven SDCs, and the chip-level read-back for the abstract, the
+corridor (row at y 1,422.00 um, 2.00 um wire at 2.00 um spacing), the antenna
+cases and every port group at slow, typical and fast. Both models passed
+against flat timing at every corner::
 
-    FAIL top model at slow: apb_outputs hold: apb_ready reads 0.018 ns better through the model than flat (1.316 against 1.297 ns)
-    FAIL tile model at slow: tile_link_outputs hold: u_tile0/link1_tx_data[1] reads 0.014 ns better through the model than flat (1.230 against 1.216 ns)
-    FAIL tile model at slow: tile_to_spine hold: u_tile2/end_left1[0] reads 0.171 ns better through the model than flat (1.453 against 1.282 ns)
-    FAIL tile model calibration at typ: output cfg_rdata[0] reads better than flat for both setup (0.007 ns) and hold (0.006 ns), so no shift of its arc corrects it
+    PASS top model at slow: no port reads better than flat timing by more than 0.005 ns
+    PASS top model at typ: no port reads better than flat timing by more than 0.005 ns
+    PASS top model at fast: no port reads better than flat timing by more than 0.005 ns
+    PASS tile model at slow: no port reads better than flat timing by more than 0.005 ns
+    PASS tile model at typ: no port reads better than flat timing by more than 0.005 ns
+    PASS tile model at fast: no port reads better than flat timing by more than 0.005 ns
+    PASS xbr_tile in the top GDS has the shapes of the tile GDS on every layer (205869 shapes)
+    PASS every SDC of the hand-off read back in plain commands
 
-The calibration printed why ``apb_ready`` stays over: it needs 0.085 ns
-earlier for hold, which its setup does not allow. The fast corner, the GDS
-read-back and the final check that every SDC was read back come after these in
-the target and did not run. The row stands in ``signoff/pending``.
+The calibration moved 565 to 577 top outputs 0.011 to 0.061 ns earlier in the
+early view at each corner, and gave the tile's inputs up to 0.323 ns of setup
+margin (slow). The per-port figures are in ``runs/top/timing_models.rst`` and
+the integration notes (Timing models).
 
 Notes that qualify a pass
 -------------------------

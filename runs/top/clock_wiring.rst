@@ -87,3 +87,125 @@ the delay lands inside the tiles. One crossbar net of 664 um, driven by a
 ``nand4_1``, reached 2.568 ns of slew against 2.507 ns at slow; the top's
 ``SLEW_MARGIN`` went from 50 to 60. Both fixes went into the release run
 without a trial of their own (``runs/signoff_1_1.rst``).
+
+Trunk folded into two rows
+--------------------------
+
+A second trial drew the root net, trunk and split again, with the trunk laid
+out so that no run can cross another trunk cell's pin. It ran on commit 3641d1a.
+Its scripts are kept as a patch (``runs/top/clock_wiring_fold.patch``, which
+also applies to ffd8093) and are not part of the flow, since its top did not
+sign off. Once the delay cells are in,
+``flow/top/htree.tcl`` folds the chain from the root buffer to the trunk's
+last buffer into the two rows north of the arm drivers. The root buffer stands
+in the first row with its input under the middle of the root pin, so the root
+net is a single TopMetal1 drop. The chain runs west from it in that row and
+back east in the second, one site between cells, with every output facing the
+next cell, and ends in the trunk's last buffer west of the root buffer. Each
+trunk net then joins two neighbours or turns at the west end of the fold,
+where nothing else is drawn. The cells are FIRM from the tree step on, so
+legalization moves the other cells instead. The route search keeps its
+candidates. On the release placement the tree step printed::
+
+    htree: trunk of 9 cells folded after 6, west end at 1704.960 um
+
+The west end lies 10 um east of the nearest TopMetal1 strap pair, so every
+drop of the fold had a clear column.
+
+Sign-off of the first two runs found a flaw in the search. It had never held
+cuts against each other, and two branches of ``clk_split`` dropped on
+TopMetal1 0.32 um apart::
+
+    fail rules/Cut_Short/TopVia1: 1 in .../routing/violations.txt: clk_split at 1736.665 1437.240 um
+    fail rule/TV1.a: 1 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 µm' at (1736.66, 1437.24) in xbr_top
+
+``htree_wires.tcl`` then held every cut to the cut spacing from the cuts of
+other nets and from those of its own net that it did not coincide with. In
+the second run two branches shared one drop and drew the same TopVia1 twice.
+The router's checker counts that as a short as well (DRC passed, since the
+two cuts merge in the GDS). Now no cut may come within the cut spacing of any
+other cut, so each branch of the split takes a drop of its own
+(``clk_split Metal5 38.670 um, TopMetal1 23.100 um``).
+
+The third run went from floorplan to GDS against the release 1.1 tile views,
+at four threads, outside the repository, followed by the top's sign-off and
+the own clock checks on its sign-off outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Folded trunk, third run
+   * - global route overflow, Metal5 use
+     - 0, 7.14%
+     - 0, 7.19%
+   * - drawn nets kept as drawn to the final database
+     - 6 (arms and taps)
+     - 16 of 16
+   * - detailed route violations
+     - 0
+     - 0
+   * - sign-off setup at slow / hold at fast (top)
+     - +0.239 / +0.093 ns
+     - +0.169 / +0.098 ns
+   * - flat setup at slow / hold at fast
+     - +0.191 / +0.029 ns
+     - +0.120 / +0.029 ns
+   * - insertion at slow
+     - 4.719 to 5.013 ns
+     - 4.621 to 4.879 ns
+   * - skew at slow / fast
+     - 0.472 / 0.204 ns
+     - 0.435 / 0.199 ns
+   * - tap spread at slow / fast
+     - 2.2 / 1.5 ps
+     - 1.4 / 0.7 ps
+   * - nearest other Metal5 wire to a clock run
+     - 0.220 um
+     - 0.540 um
+   * - top hold buffers
+     - 1.95%
+     - 1.92% (256 cells)
+   * - top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical)
+
+The first two runs gave +0.099 / +0.048 ns and +0.183 / +0.073 ns for
+sign-off setup and hold on layouts that differ only in the split's branches,
+so the top's slack moves by about 0.08 ns from run to run.
+
+What failed or went unchecked
+-----------------------------
+
+* Sign-off of the third run failed one check::
+
+      fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place8396/X 316.1 fF (at most 300)
+
+  The net spans 560 um of the spine, is driven by a ``buf_1`` and carries
+  14 antenna diodes. In release 1.1 the router's via stack on the root pin
+  made antenna repair take the design as detail-routed and make a single pass
+  (GRT-0121, 2,967 diodes). With the drawn root net it works on the global
+  routes in three rounds (3,070 diodes and 86 jumpers), after
+  ``repair_design`` has run. The same net passed in the first two runs. A
+  ``repair_design`` after antenna repair would be the next attempt, and was
+  not tried.
+* The keep-out borders only the Metal5 runs. At the foot of a TopMetal1 drop
+  the TopVia1 landing is wider than the run, and a routed wire came 0.430 um
+  from one, against the 0.48 um of the clock rule.
+* The earliest flop is 0.021 ns above the 4.6 ns lower insertion bound at
+  slow. The tiles' leaves came out at a mean of 4.774 ns, against 4.85 ns in
+  the middle of the window, so the trunk's ``extraction_lag`` of 0.13 ns, set
+  on the router's wiring, no longer fits the drawn wiring. This was not traced
+  further.
+* Where two neighbours' pins share no Metal5 track, the fold needs a short
+  TopMetal1 jog inside a row (one of 1.26 um in this run). The west end at
+  1,704.96 um lies 7.7 um east of the last column that a drop can use beside
+  the strap pair at 1,686 to 1,695 um, so a trunk of about four more delay
+  cells could fail there.
+* ``record`` failed in the second run on wire length (+2.09% against 2%).
+  The third run passed it at +1.94%. No run was recorded.
+* The scan shift, four-state, IR split, strict antenna and density checks,
+  the hand-off and the tile's own sign-off were not run. The tile was not
+  rebuilt. The nearest-wire figure and the drawn-net count were measured by
+  scripts outside the repository.

@@ -9,15 +9,15 @@ matcher, clock-stop aggregation and the APB3 register block on its own clock.
 
 <img src="runs/top/routed.png" width="360" alt="Routed top level: four tiles around the spine, with the H-tree in red">
 
-Release 1.1 is commit 87fe2d1, signed off at both levels. Its `make
+Release 1.1 is commit ffd8093, signed off at both levels. Its `make
 signoff`, from a clean checkout with an empty build folder and not moved,
-stopped or partly rerun, took 1 h 48 min (`runs/signoff_1_1.rst`). Both levels
-give SIGNOFF PASS there and in `signoff run --release`, and every own check
-passes. The hand-off views are written, but their read-back fails on the
-timing models, which read up to 0.171 ns better than flat timing in one tile
-placement. That item stands in `signoff/pending`, which is the project's only
-list of open items (sign-off refuses a second one). Release 1.0 is commit
-9ac81e7, signed off at both levels (`runs/signoff_1_0.rst`).
+stopped or partly rerun, took 2 h 26 min (`runs/signoff_1_1.rst`). Both levels
+give SIGNOFF PASS there and in `signoff run --release`, every own check
+passes, and the hand-off views are written and read back at slow, typical and
+fast. `signoff/pending`, the project's only list of open items, is empty. An
+earlier run of commit 87fe2d1 built the same layouts and failed only the
+hand-off read-back on the timing models. Release 1.0 is commit 9ac81e7,
+signed off at both levels (`runs/signoff_1_0.rst`).
 `doc/release_notes.rst` gives what changed.
 
 ## Targets and results
@@ -122,25 +122,31 @@ views, plain hand-off SDCs with the link clock per corner, the link
 insertion window, the top abstract's TopMetal2 obstruction and antenna areas,
 the density check, a committed failing layout for the strict antenna deck,
 the top's hold at the scan inputs (0.2 ns more asked by the flow at the scan
-and APB inputs) and the antenna ratio behind the tile's SRAM pins. The release
-notes give the figures before and after.
+and APB inputs), the antenna ratio behind the tile's SRAM pins, and timing
+models given as late and early views, calibrated apart, that no port or tile
+pin reads better than flat timing by more than 5 ps. The release notes give
+the figures before and after.
 
 Listed, not closed:
 
-- the tile's timing models in place read up to 0.171 ns better than flat
-  timing, since one model serves four placements, and the top model 0.018 ns
-  at `apb_ready` at slow, so the hand-off read-back fails
-  (`runs/top/timing_models.rst`);
+- the top's sign-off times the tiles through one tile view a corner, since
+  `signoff run` takes one Liberty file for each corner of a macro, and that
+  view reads up to 0.318 ns better than flat timing across the tile boundary
+  (`runs/top/timing_models.rst`); flat timing is the figure that counts there;
 - no change that needs routing can be made on a routed top, since the
   installed detailed router reads routed wires back wrongly (`DRT-1010`,
   `runs/top/eco_hold.rst`), so the ECO stage can only swap cells of the same
   outline;
 - the root net, the trunk and the split are routed by the router on Metal4
-  and Metal5; a trial drew them (`runs/top/clock_wiring.rst`), but on the
-  release placement the search found no clear route, so the release keeps the
-  release 1.0 wiring;
+  and Metal5; a second trial drew them with the trunk folded into two rows and
+  routed clean, but its top failed sign-off on one net's capacitance (316.1 of
+  300 fF), so the release keeps the release 1.0 wiring
+  (`runs/top/clock_wiring.rst`);
 - the rails under no strap keep their own via stacks to TopMetal1, since no
   Metal5 strap crosses them;
+- the two halves of the `VSS` strap cut over the root pin end 8.86 um and
+  18.37 um short of the die edge, so the chip must draw its joints to them
+  inside the block's open TopMetal2 band (Integration notes, Power);
 - two tile mutants and three top mutants survive, each argued in the
   testbench notes;
 - no metal fill is inserted, and no crosstalk analysis is run.
