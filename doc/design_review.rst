@@ -372,7 +372,7 @@ unless it says otherwise.
      - ``make own-floorplan-targets``; bad case
        ``tests/cases/floorplan_targets/htree_trunk.def``;
        ``runs/top/clock_wiring.rst``
-     - open: a second trial folds the trunk into two rows and routes clean (clock runs 0.54 um from other Metal5 wires, against 0.22 um), but its top fails sign-off on one spine net at 316.1 of 300 fF after three rounds of antenna repair, so the release keeps the 1.0 wiring
+     - open: a second trial folds the trunk into two rows and routes clean (clock runs 0.54 um from other Metal5 wires, against 0.22 um), but its top fails sign-off on one spine net at 316.1 of 300 fF after three rounds of antenna repair, and a repair after antenna repair did not finish routing; the release keeps the 1.0 wiring
    * - HR-8
      - The release 1.0 closing run was moved forward twice while it ran, and
        two own checks were fixed and rerun after it.

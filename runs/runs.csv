@@ -39,3 +39,4 @@ top-handoff-1,xbr_top,ffd8093,handoff,,,,,,,"make handoff with the late and earl
 top-clock-2,xbr_top,3641d1a,signoff,0.169,0.0,0.098,0,0,,"trial, not landed: root net, trunk and split drawn with the trunk folded into two rows (runs/top/clock_wiring_fold.patch); SIGNOFF FAIL on one net at 316.1 of 300 fF; flat +0.120/+0.029 ns"
 tile-route-7,xbr_tile,ffd8093,signoff,0.223,0.0,0.029,0,0,458553,"release 1.1 run: same layout and figures as 87fe2d1; SIGNOFF PASS, 29 checks"
 top-route-13,xbr_top,ffd8093,signoff,0.239,0.0,0.093,0,0,217850,"release 1.1 run: same layout and figures as 87fe2d1; SIGNOFF PASS, 30 checks; every own check passes; hand-off read back at every corner"
+top-clock-3,xbr_top,3641d1a,grt,,,,,,,"trial, not landed: folded trunk with repair_design after antenna repair; 540 buffers in 244 nets for diode fanout; incremental global route stopped after 56 min"

@@ -209,3 +209,100 @@ What failed or went unchecked
   the hand-off and the tile's own sign-off were not run. The tile was not
   rebuilt. The nearest-wire figure and the drawn-net count were measured by
   scripts outside the repository.
+
+Repair after antenna repair
+---------------------------
+
+A further trial on the same clone aimed at the capacitance miss. The third
+run of the folded trunk failed sign-off on a single pin, in the
+functional and the scan shift mode::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place8396/X 316.1 fF (at most 300)
+    fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst place8396/X 316.1 fF (at most 300)
+
+The pin drives ``net8391``, a spine net about 560 um long from a ``buf_1`` to
+five ``a22oi_1`` gates and 14 antenna diodes. We read that net again on the
+run's own databases at slow. The diodes add only 14 fF. Nearly all the load is
+wire, and the flow's estimates read it well below extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics of ``net8391``
+     - Wire
+     - Total
+   * - placement estimate, global-route database
+     - 137 fF
+     - 167 fF
+   * - global-route estimate, global-route database
+     - 206 fF
+     - 236 fF
+   * - flow SPEF (``6_final.spef``), final database
+     - (not split out)
+     - 285 fF
+   * - sign-off SPEF, final database
+     - 286 fF
+     - 316 fF
+
+Under global-route parasitics the net is already 86 fF above the 150 fF that
+``CAP_MARGIN = 50`` leaves, after antenna repair. The flow's
+``repair_design`` runs before antenna repair, so it never sees the net in that
+state. We therefore repeated ``repair_design`` in
+``flow/top/post_global_route.tcl``, after antenna repair, at the flow's own
+margins, followed by detailed placement and an incremental global route.
+
+Every diode also counts as a load against the design's fanout limit of 8
+(``set_max_fanout 8`` in the SDC, and ``default_max_fanout`` of the cell
+library). ``net8391`` has 19 loads. The second repair therefore splits every
+net that antenna repair took past eight loads. Sign-off does not ask for
+that, since it counts antenna diodes as capacitance and not as fanout.
+
+* On global-route parasitics the resizer reroutes each net as it splits it.
+  That repair was stopped after about nine minutes at 9,000 of 15,271
+  drivers.
+* On placement parasitics the repair took under a minute and found 198 fanout, 44
+  capacitance and 5 slew violations. It inserted 540 buffers in 244 nets and
+  resized 32 cells (+0.1% area). Detailed placement moved cells by at most
+  7.6 um. The incremental global route of those nets then ran for 56
+  minutes without finishing and was stopped. On the way it dropped the
+  spacing rule of ``clknet_0_clk_spine`` to reduce congestion (GRT-0273).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Folded trunk, third run
+     - Repair after antenna repair
+   * - ``place8396/X`` at slow, flow SPEF / sign-off SPEF
+     - 285 / 316 fF
+     - not reached
+   * - max capacitance and slew violators at slow, flow SPEF
+     - none (worst slew 1.813 of 2.507 ns)
+     - not reached
+   * - buffers added after antenna repair
+     - none
+     - 540 in 244 nets
+   * - global route time
+     - 4 min 52 s
+     - stopped after 60 min
+   * - top sign-off
+     - SIGNOFF FAIL (electrical)
+     - not run
+
+What failed or went unchecked
+-----------------------------
+
+* The run did not reach detailed routing, so no final database, SPEF,
+  timing, router violation count, drawn-net check or sign-off exists for
+  this change.
+* The load of ``net8391`` before antenna repair was not measured, so why the
+  flow's own repair passed it is not known. The 14 diodes alone add 14 fF.
+* The flow SPEF reads ``place8396/X`` 31 fF below the sign-off SPEF and
+  passes it, so a check on the flow's own parasitics cannot show this
+  failure.
+* A repair aimed at the capacitance alone would avoid the fanout splits, for
+  example upsizing only the drivers that are over the margin after antenna
+  repair, which leaves every net and route as it is. It was not tried.
+* The change (a ``repair_design`` on placement parasitics, detailed placement
+  and an incremental global route at the end of
+  ``flow/top/post_global_route.tcl``) is not kept, since it did not route.
