@@ -286,16 +286,30 @@ the horizontal arm, in the gap between the two SRAMs of that row, and the tile
 builds its own tree from there. The spine's tree is delayed to the tiles' mean
 leaf arrival.
 
-The flow draws the H-tree's own wires (``flow/top/htree_wires.tcl``) rather
-than leaving them to the router. Its nets are the two arms, from the arm
-drivers beside the split to the tap buffers, and the four tap nets, from the
-tap buffers to the tile clock pins. Horizontal runs are on Metal5, vertical
-runs on TopMetal1, and via stacks go down only to cell pins. A tile's clock
-pin lies on Metal4 under the tile's obstruction, so it is entered from the
-channel by a Metal4 stub in line with the pin, at most 3 um long outside the
-tile. The nets are special while both routers run, so that neither moves them,
-and become ordinary routed wires before extraction. The root net, the trunk
-and the split are routed by the router on Metal4 and Metal5.
+The flow draws every wire of the clock distribution above the spine's own
+tree (``flow/top/htree_wires.tcl``) rather than leaving it to the router. Its
+nets are the root net, from the ``clk`` pin to the root buffer, the trunk from
+buffer to buffer through its delay cells, the split, the two arms from the arm
+drivers to the tap buffers, and the four tap nets from the tap buffers to the
+tile clock pins. Horizontal runs are on Metal5, vertical runs on TopMetal1, and
+via stacks go down only to cell pins. A tile's clock pin lies on Metal4 under
+the tile's obstruction, so it is entered from the channel by a Metal4 stub in
+line with the pin, at most 3 um long outside the tile. The arms and tap nets
+have a fixed shape, and both arm drivers are turned so that the output faces
+the loads.
+
+The root buffer stands in the row north of the arm drivers, with its input
+under the middle of the root pin, so the root net is a single TopMetal1 drop.
+The number of trunk delay cells follows from the insertion target. The chain
+from the root buffer to the trunk's last buffer is folded into two rows: it
+runs west from the root buffer in the first row and back east in the second,
+with one site between cells and every output facing the next cell. Each trunk
+connection therefore joins two neighbours or turns at the west end of the
+fold, and no trunk wire passes over a pin of another trunk cell, where it
+would block that pin's via stack. Each connection takes the shortest of a set
+of candidate routes that clears everything drawn before it. The nets are
+special while both routers run, so that neither moves them, and become
+ordinary routed wires before extraction.
 
 The tree builder sets the spine's upper levels on a regular grid over the
 arm, while the spine's registers crowd the matcher, the crossbar and the APB
@@ -335,6 +349,80 @@ against 0.8 ns, so we plan the nominal spread at 0.3 ns.
 ``pclk`` has its own tree from its pin. It is asynchronous to ``clk``, and the
 only paths between the two are the crossings of the APB bridge and the reset
 synchronizers.
+
+Clock wiring
+~~~~~~~~~~~~
+
+No tool in our flow analyses crosstalk, so the drawn clock wires carry a rule
+of their own that bounds it. The exposed part is Metal5, which the router also
+uses for signals. TopMetal1 carries no routed signal at all, because the
+router stops at Metal5 and the floorplan check fails any other signal there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Spacing to other signals and clock nets
+     - Spacing to supply
+   * - Metal5
+     - 0.40 um
+     - 0.48 um
+     - 0.24 um
+   * - TopMetal1
+     - 1.64 um
+     - 3.28 um
+     - 1.64 um
+
+The width on Metal5 is twice the default. It halves the arm's resistance and
+still takes a single via cut (two cuts are needed from 1.4 um). A wire of
+0.39 um or more needs 0.24 um to a long neighbour, so twice that gives 0.48 um.
+Supply shapes are quiet and need only the layer's own spacing. On TopMetal1 the default width is
+kept. The drops are at most 26 um long, about 0.3 ohm, and a wider drop at a
+tap would push the Metal5 access row outward and the Metal4 stub past 3 um.
+
+We size the rule on the arm, the longest clock wire (about 960 um of Metal5,
+driven by a buf_16 of about 270 ohm at slow). The extraction rules give 0.118
+fF/um to a neighbour at the minimum 0.21 um. Sidewall coupling falls with
+spacing, so at 0.48 um we take 0.118 x 0.21 / 0.48 = 0.052 fF/um. Neighbours
+switching with or against the clock edge change the charge on the coupling
+capacitance by its full value either way, so with neighbours on both sides
+along the whole arm its delay can move by about
+(R driver + R wire / 2) x C coupling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arm, 960 um of Metal5
+     - Default width and spacing
+     - Clock rule
+   * - wire resistance
+     - 490 ohm
+     - 250 ohm
+   * - coupling, both sides
+     - 226 fF
+     - 100 fF
+   * - delay change, worst case
+     - about 120 ps
+     - about 40 ps
+
+With the default rule one arm alone could use twice the 60 ps tap spread. With
+the clock rule one arm stays within it, and only both arms moved in opposite
+directions, with switching neighbours along both of them, would exceed it. The
+horizontal channel carries few signals along the arms, so we take the rule as
+sufficient.
+
+The router is kept out with routing obstructions on Metal5 along both sides and
+both ends of every drawn Metal5 shape: the runs and the Metal5 landings of the
+via stacks. A TopVia1 landing is 0.62 um square, wider than the 0.40 um run,
+so a border along the run alone leaves 0.43 um beside it. An obstruction is
+0.27 um wide, the rule's 0.48 um less the 0.21 um that the router keeps from
+any obstruction. The obstructions are removed once detailed routing has ended,
+because a routed wire that touches an obstruction counts as a short. The
+floorplan check measures the nearest Metal5 shape of any other signal or
+clock net to these shapes on the final layout and fails under 0.48 um. The rule is stored
+as the non-default rule ``htree_clock`` of the drawn nets, so the DEF, the
+extracted parasitics and the layout carry the 0.40 um width.
 
 Resets
 ------

@@ -64,12 +64,13 @@ if {[dict size $tile_pins] != 4} {
 }
 
 # ROOT AND TRUNK
-# The root buffer stands a few rows south of the root pin, clear of the pin's via stack.
-set root_buffer [place_cell sg13g2_buf_8 clk_root_buffer $center_x [expr {$center_y - 5 * 3.78}]]
+# Both buffers start in the two rows north of the arm drivers, where the trunk is laid out once its
+# delay cells are in.
+set root_buffer [place_cell sg13g2_buf_8 clk_root_buffer $center_x [expr {$center_y + 1.5 * 3.78}]]
 [$root_buffer findITerm A] connect $root_net
 set trunk_start [clock_net clk_trunk_start]
 [$root_buffer findITerm X] connect $trunk_start
-set trunk_end [place_cell sg13g2_buf_8 clk_trunk_end $center_x [expr {$center_y + 3.78}]]
+set trunk_end [place_cell sg13g2_buf_8 clk_trunk_end [expr {$center_x - 6.0}] [expr {$center_y + 2.5 * 3.78}]]
 [$trunk_end findITerm A] connect $trunk_start
 set split [clock_net clk_split]
 [$trunk_end findITerm X] connect $split
@@ -130,8 +131,8 @@ proc mean {values} {
 }
 
 # TRUNK DELAY
-# Delay cells go in ahead of the trunk's last buffer until the tiles' mean leaf arrival is within
-# half a buf_2 of the target. Each pass takes the largest step that does not overshoot.
+# Delay cells go in right after the root buffer until the tiles' mean leaf arrival is within half a
+# buf_2 of the target. Each pass takes the largest step that does not overshoot.
 set ::delay_steps {
   sg13g2_dlygate4sd3_1 0.85
   sg13g2_dlygate4sd2_1 0.45
@@ -162,12 +163,105 @@ while 1 {
   puts [format "htree: trunk pass %d, tile leaves at %.3f ns, target %.3f ns" $count $leaves \
     $::insertion_target]
   if {$cell eq "" || $count >= 12} break
-  set added [delay_before [$trunk_end findITerm A] $cell clk_trunk_delay_$count \
-               [expr {$center_x - 6.0 * ($count + 1)}] [expr {$center_y + 3.78}]]
+  set first [lsearch -inline -not [$trunk_start getITerms] [$root_buffer findITerm X]]
+  set added [delay_before $first $cell clk_trunk_delay_$count \
+               [expr {$center_x - 6.0 * ($count + 1)}] [expr {$center_y + 1.5 * 3.78}]]
   [[$added findITerm X] getNet] setSigType CLOCK
   incr count
   estimate_parasitics -placement
 }
+
+# TRUNK LAYOUT
+# The chain from the root buffer to the trunk's last buffer is folded into the two rows north of the
+# arm drivers. The root buffer stands in the first row with its input under the middle of the root
+# pin, where the root net drops onto it. The chain runs west from it in that row and back east in
+# the second, and ends in the trunk's last buffer west of the root buffer. Each cell's output faces
+# the next cell, one site away. Every trunk wire (htree_wires.tcl) then joins two neighbours or
+# turns at the west end of the fold, and none passes over a pin of another trunk cell, whose via
+# stack it would block. The cells are FIRM from here on, so that legalization moves other cells.
+proc trunk_chain {first last} {
+  set chain [list $first]
+  set inst $first
+  while {$inst ne $last} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength $chain] > 20} {
+      error "htree: the trunk branches or runs on after [$inst getName]"
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend chain $inst
+  }
+  return $chain
+}
+
+proc row_at {y x} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x} {
+      return $row
+    }
+  }
+  error "htree: no row at y [expr {$y / 1000.0}] um under the root pin"
+}
+
+# The cell's west edge goes to the nearest site from x, turned so that its output faces the side.
+proc place_in_row {inst row x side} {
+  set origin [lindex [$row getOrigin] 0]
+  set site [[$row getSite] getWidth]
+  set x [expr {$origin + round(double($x - $origin) / $site) * $site}]
+  set y [[$row getBBox] yMin]
+  set orient [$row getOrient]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set east [expr {[lindex [pin_center [$inst findITerm X]] 0] > [lindex [pin_center [$inst findITerm A]] 0]}]
+  if {$east != ($side eq "east")} {
+    $inst setOrient [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]
+    $inst setLocation $x $y
+  }
+  $inst setPlacementStatus FIRM
+}
+
+set chain [trunk_chain $root_buffer $trunk_end]
+set delays [lrange $chain 1 end-1]
+set root_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set first_row [row_at [expr {round(($center_y + 3.78) * $dbu)}] $root_x]
+set second_row [row_at [expr {round(($center_y + 2 * 3.78) * $dbu)}] $root_x]
+set gap [[$first_row getSite] getWidth]
+
+place_in_row $root_buffer $first_row $root_x west
+set input_offset [expr {round([lindex [pin_center [$root_buffer findITerm A]] 0] * $dbu) - [lindex [$root_buffer getLocation] 0]}]
+place_in_row $root_buffer $first_row [expr {$root_x - $input_offset}] west
+
+# The first row takes the fewest delay cells that leave the second row no longer than the first.
+set widths [lmap inst $delays {expr {[[$inst getMaster] getWidth] + $gap}}]
+set end_width [[$trunk_end getMaster] getWidth]
+set fold [llength $delays]
+for {set taken 0} {$taken < [llength $delays]} {incr taken} {
+  set first_leg [tcl::mathop::+ 0 {*}[lrange $widths 0 [expr {$taken - 1}]]]
+  set second_leg [expr {[tcl::mathop::+ 0 {*}[lrange $widths $taken end]] + $end_width}]
+  if {$second_leg <= $first_leg} {
+    set fold $taken
+    break
+  }
+}
+
+set x [lindex [$root_buffer getLocation] 0]
+foreach inst [lrange $delays 0 [expr {$fold - 1}]] {
+  set x [expr {$x - $gap - [[$inst getMaster] getWidth]}]
+  place_in_row $inst $first_row $x west
+}
+foreach inst [list {*}[lrange $delays $fold end] $trunk_end] {
+  place_in_row $inst $second_row $x east
+  set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+}
+puts "htree: trunk of [llength $chain] cells folded after [expr {$fold + 1}], west end at [format %.3f [expr {[lindex [[lindex $chain $fold] getLocation] 0] / double($dbu)}]] um"
+estimate_parasitics -placement
 
 # REPORT
 set taps [tap_arrivals]

@@ -1,16 +1,17 @@
-# Writes the wire rectangles of the H-tree nets (the tile clock pins' nets and the arms that feed
-# their tap buffers) for the layout picture, one "layer x1 y1 x2 y2" line each, in um.
+# Writes the wire rectangles of the drawn clock nets (those with an htree_route property, from the
+# root pin to the tile clock pins) for the layout picture, one "layer x1 y1 x2 y2" line each, in um.
 read_db $::env(TOP_IMAGE_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 set nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "xbr_tile"} continue
-  set tap_net [[$inst findITerm clk] getNet]
-  lappend nets $tap_net
-  set tap [[$tap_net getFirstOutput] getInst]
-  lappend nets [[$tap findITerm A] getNet]
+foreach net [$block getNets] {
+  if {[odb::dbStringProperty_find $net htree_route] ne "NULL"} {
+    lappend nets $net
+  }
+}
+if {![llength $nets]} {
+  error "htree_shapes: no net has a drawn route"
 }
 
 set out [open $::env(TOP_IMAGE_SHAPES) w]

@@ -3,10 +3,10 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # LAYERS AND VIAS
-# Horizontal runs are on Metal5 and vertical runs on TopMetal1, at the layers' default widths
-# (0.2 um and 1.64 um). A cell pin is reached by a via stack straight down from Metal5. Single
-# cuts with a long upright landing give Metal2 to Metal4 their minimum area of 0.144 um2 and keep
-# neighbouring stacks (a tap output and its diode, 0.9 um apart) clear of each other.
+# Horizontal runs are on Metal5 and vertical runs on TopMetal1. A cell pin is reached by a via
+# stack straight down from Metal5. Single cuts with a long upright landing give Metal2 to Metal4
+# their minimum area of 0.144 um2 and keep neighbouring stacks (a tap output and its diode, 0.9 um
+# apart) clear of each other.
 set ::htree_run [$tech findLayer Metal5]
 set ::htree_drop [$tech findLayer TopMetal1]
 set ::htree_stack {
@@ -32,6 +32,28 @@ set ::htree_edge_clearance [expr {[$::htree_drop getSpacing] + [$::htree_drop ge
 # The shortest drop that keeps its two TopVia1 cuts and their Metal5 landings apart.
 set ::htree_min_drop [expr {round(1.0 * $dbu)}]
 
+# CLOCK RULE
+# Runs are drawn to the clock rule of the specification (Clocks, Clock wiring): Metal5 at twice its
+# default width, and both layers at twice their spacing from any shape that is not supply. The
+# spacing for Metal5 is the one for wide metal (0.24 um), since a 0.4 um run is wide metal. The
+# rule goes into the database as a non-default rule, which the DEF, the SPEF and the GDS follow.
+proc spacing_of {layer} {
+  set wide [expr {10 * [$layer getWidth]}]
+  $layer getSpacing $wide $wide
+}
+
+set ::htree_width [dict create Metal5 [expr {2 * [$::htree_run getWidth]}] TopMetal1 [$::htree_drop getWidth]]
+set ::htree_spacing [dict create Metal5 [expr {2 * [spacing_of $::htree_run]}] \
+                       TopMetal1 [expr {2 * [spacing_of $::htree_drop]}]]
+set ::htree_reach [tcl::mathfunc::max {*}[dict values $::htree_spacing]]
+
+proc run_width {layer} {
+  if {[dict exists $::htree_width [$layer getName]]} {
+    return [dict get $::htree_width [$layer getName]]
+  }
+  $layer getWidth
+}
+
 proc um {value} {
   format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -52,9 +74,8 @@ proc pin_step {iterm} {
 # NETS
 # The H-tree nets are the two arms, from an arm driver to its two tap buffers (clk_arm_west,
 # clk_arm_east), and the four tap nets, from a tap buffer to its tile clock pin and the diode there
-# (clk_tap_u_tile0 to clk_tap_u_tile3). The trunk and the split net (clk_split), which also feeds
-# the spine's branch that post_cts.tcl retunes, stay with the router. The nets are traced from the
-# tile clock pins: each pin's net is a tap net, and the tap buffer's input net is an arm.
+# (clk_tap_u_tile0 to clk_tap_u_tile3). The nets are traced from the tile clock pins: each pin's net
+# is a tap net, and the tap buffer's input net is an arm.
 set tap_nets {}
 set arms {}
 set arm_taps {}
@@ -79,10 +100,38 @@ foreach inst [$block getInsts] {
 if {[dict size $tap_nets] != 4 || [dict size $arms] != 2} {
   error "htree wires: found [dict size $tap_nets] tap nets and [dict size $arms] arms, expected 4 and 2"
 }
-foreach name [list {*}[dict keys $tap_nets] {*}[dict keys $arms]] {
-  set net [$block findNet $name]
+
+# The root net runs from the clk pin to the root buffer. The trunk follows from buffer to buffer,
+# through the delay cells, up to the split net (clk_split), which feeds both arm drivers and the
+# spine's branch.
+set root_net [[$block findBTerm clk] getNet]
+set arm_drivers [lmap driver [dict values $arms] {$driver getInst}]
+set trunk_nets [list $root_net]
+set split_net ""
+set net $root_net
+while {$split_net eq ""} {
+  set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
+  if {[llength [lmap iterm $loads {expr {[$iterm getInst] in $arm_drivers ? 1 : [continue]}}]]} {
+    set split_net $net
+    break
+  }
+  if {[llength $loads] != 1 || [llength $trunk_nets] > 30} {
+    error "htree wires: the trunk branches at [$net getName] ahead of the arm drivers"
+  }
+  set output [[[lindex $loads 0] getInst] findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    error "htree wires: the trunk stops at [[[lindex $loads 0] getInst] getName]"
+  }
+  set net [$output getNet]
+  lappend trunk_nets $net
+}
+set trunk_nets [lmap net $trunk_nets {expr {$net eq $split_net ? [continue] : $net}}]
+puts "htree wires: root and trunk [lmap net $trunk_nets {$net getName}], split [$split_net getName]"
+
+foreach net [list {*}[lmap name [dict keys $tap_nets] {$block findNet $name}] \
+               {*}[lmap name [dict keys $arms] {$block findNet $name}] {*}$trunk_nets $split_net] {
   if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getSWires]]} {
-    error "htree wires: $name already has wires"
+    error "htree wires: [$net getName] already has wires"
   }
 }
 
@@ -121,12 +170,50 @@ dict for {name entry} $tap_nets {
   }
 }
 
+# CELL ORIENTATION
+# The arm drivers, and any trunk cell that htree.tcl left facing away, are turned so that the
+# output faces the cell's loads. The wire to the loads then never passes over the cell's own input,
+# and the two arm drivers are mirror images.
+proc mean_x {points} {
+  expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}
+}
+
+set flipped {R0 MY MY R0 MX R180 R180 MX}
+set turned {}
+foreach net [list {*}$trunk_nets $split_net] {
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || $inst in $turned} continue
+    if {$net eq $split_net && $inst ni $arm_drivers} continue
+    set box [$inst getBBox]
+    set from [expr {([$box xMin] + [$box xMax]) / 2}]
+    set to [mean_x [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}}]]
+    set input_x [lindex [pin_point $load] 0]
+    set output_x [lindex [pin_point $output] 0]
+    if {($output_x - $input_x) * ($to - $from) < 0} {
+      set location [$inst getLocation]
+      $inst setOrient [dict get $flipped [$inst getOrient]]
+      $inst setLocation {*}$location
+      lappend turned $inst
+    }
+  }
+}
+puts "htree wires: [llength $turned] cells turned, [lmap inst $turned {$inst getName}]"
+
 # FIXED CELLS
 # The wires end on these cells' pins, so from here on nothing may move or resize them.
 set fixed {}
 dict for {name driver} $arms {
   lappend fixed [$driver getInst] {*}[dict get $arm_taps $name]
 }
+foreach net [list {*}$trunk_nets $split_net] {
+  foreach iterm [$net getITerms] {
+    lappend fixed [$iterm getInst]
+  }
+}
+set fixed [lsort -unique $fixed]
 dict for {name entry} $tap_nets {
   foreach iterm [lindex $entry 3] {
     lappend fixed [$iterm getInst]
@@ -166,8 +253,9 @@ proc on_grid {value low high} {
 
 # The Via1 cut goes where its Metal1 landing fits inside one rectangle of the pin, as near the
 # target as it can, on a Metal5 track where one is in reach. With exact_y the height is given.
-proc via1_site {iterm target_x target_y {exact_y ""}} {
-  set best {}
+# The sites come best first, as {x y via score}.
+proc via1_sites {iterm target_x target_y {exact_y ""}} {
+  set sites {}
   foreach {layer rect} [join [$iterm getGeometries]] {
     if {[$layer getRoutingLevel] != 1} continue
     foreach name [dict get $::htree_stack 1] {
@@ -193,17 +281,23 @@ proc via1_site {iterm target_x target_y {exact_y ""}} {
       foreach {y off_track} $candidates {
         set y [expr {$off_track ? [on_grid $y $y1 $y2] : ($y >= $y1 && $y <= $y2 ? $y : "")}]
         if {$x eq "" || $y eq ""} continue
-        set score [expr {abs($x - $target_x) + abs($y - $target_y) + $off_track * 1000000}]
-        if {![llength $best] || $score < [lindex $best 3]} {
-          set best [list $x $y $name $score]
-        }
+        lappend sites [list $x $y $name [expr {abs($x - $target_x) + abs($y - $target_y) + $off_track * 1000000}]]
       }
     }
   }
-  if {![llength $best]} {
+  set unique {}
+  foreach site $sites {
+    dict set unique [lrange $site 0 2] $site
+  }
+  lsort -integer -index 3 [dict values $unique]
+}
+
+proc via1_site {iterm target_x target_y {exact_y ""}} {
+  set sites [via1_sites $iterm $target_x $target_y $exact_y]
+  if {![llength $sites]} {
     error "htree wires: no room for a Via1 on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  lrange $best 0 2
+  lrange [lindex $sites 0] 0 2
 }
 
 # Vias from one routing level to another, up or down, with the given Via1.
@@ -362,7 +456,7 @@ proc route_elements {paths} {
 proc element_boxes {element} {
   if {[lindex $element 0] eq "wire"} {
     lassign $element - layer x1 y1 x2 y2
-    set half [expr {[$layer getWidth] / 2}]
+    set half [expr {[run_width $layer] / 2}]
     return [list [list $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
                     [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]]
   }
@@ -377,56 +471,67 @@ proc element_boxes {element} {
 
 # CLEARANCE
 # The drawn shapes are held against the power grid, the tiles' obstructions and pins, the block
-# pins and each other, at each layer's spacing for wide metal. Shapes of one net may touch, and
-# the stub may enter its own tile's obstruction. Metal1 is left out, since its only shapes are
-# the Via1 landings inside the cell pins.
-proc spacing_of {layer} {
-  set wide [expr {10 * [$layer getWidth]}]
-  $layer getSpacing $wide $wide
-}
+# pins and each other. A supply shape, the tiles' TopMetal1 among them, needs the layer's spacing
+# for wide metal. Any other shape needs the clock rule's spacing on Metal5 and TopMetal1, and the
+# layer's spacing for wide metal below. Shapes of one net may touch, and the stub may enter its
+# own tile's obstruction. Metal1 is left out, since its only shapes are the Via1 landings inside
+# the cell pins. Cuts keep the cut spacing from every other cut, those of their own net included,
+# since the router's checker takes two cuts that overlap, even exactly, for a short.
+set ::htree_bin [expr {50 * $dbu}]
+set ::htree_shapes {}
 
-set bin [expr {50 * $dbu}]
-set drawn {}
-set bins {}
-dict for {name paths} $routes {
-  foreach element [route_elements $paths] {
-    foreach box [element_boxes $element] {
-      lassign $box layer x1 y1 x2 y2
-      if {[$layer getRoutingLevel] < 2} continue
-      set item [list $name {*}$box]
-      lappend drawn $item
-      set reach [spacing_of $layer]
-      for {set bx [expr {($x1 - $reach) / $bin}]} {$bx <= ($x2 + $reach) / $bin} {incr bx} {
-        for {set by [expr {($y1 - $reach) / $bin}]} {$by <= ($y2 + $reach) / $bin} {incr by} {
-          dict lappend bins "$bx $by [$layer getName]" $item
-        }
-      }
+proc add_shape {owner layer x1 y1 x2 y2 kind {exempt ""}} {
+  upvar #0 ::htree_shapes shapes ::htree_bin bin
+  set item [list $owner $layer $x1 $y1 $x2 $y2 $kind $exempt]
+  set reach $::htree_reach
+  for {set bx [expr {($x1 - $reach) / $bin}]} {$bx <= ($x2 + $reach) / $bin} {incr bx} {
+    for {set by [expr {($y1 - $reach) / $bin}]} {$by <= ($y2 + $reach) / $bin} {incr by} {
+      dict lappend shapes "$bx $by [$layer getName]" $item
     }
   }
 }
 
-proc hold_against {owner layer x1 y1 x2 y2 {exempt ""}} {
-  upvar bins bins conflicts conflicts bin bin
+proc held {layer} {
+  expr {[$layer getType] eq "CUT" || [$layer getRoutingLevel] >= 2}
+}
+
+proc required_spacing {layer kind same_net} {
+  if {$same_net || $kind eq "supply" || ![dict exists $::htree_spacing [$layer getName]]} {
+    return [spacing_of $layer]
+  }
+  dict get $::htree_spacing [$layer getName]
+}
+
+proc conflicts_of {owner layer x1 y1 x2 y2} {
+  upvar #0 ::htree_shapes shapes ::htree_bin bin
+  set found {}
   set seen {}
   for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
     for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      if {![dict exists $bins "$bx $by [$layer getName]"]} continue
-      foreach item [dict get $bins "$bx $by [$layer getName]"] {
+      if {![dict exists $shapes "$bx $by [$layer getName]"]} continue
+      foreach item [dict get $shapes "$bx $by [$layer getName]"] {
         if {[dict exists $seen $item]} continue
         dict set seen $item 1
-        lassign $item name - ix1 iy1 ix2 iy2
-        if {$item eq [list $owner $layer $x1 $y1 $x2 $y2] || [list $name [$layer getName]] eq $exempt} continue
+        lassign $item name - ix1 iy1 ix2 iy2 kind exempt
+        if {$exempt eq [list $owner [$layer getName]]} continue
         set dx [expr {max(0, max($ix1, $x1) - min($ix2, $x2))}]
         set dy [expr {max(0, max($iy1, $y1) - min($iy2, $y2))}]
         set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
-        if {$distance == 0 ? $name ne $owner : $distance < [spacing_of $layer]} {
-          lappend conflicts [format "%s %s (%s %s %s %s) against %s (%s %s %s %s)" $name \
-            [$layer getName] {*}[lmap value [list $ix1 $iy1 $ix2 $iy2] {um $value}] $owner \
+        if {[$layer getType] eq "CUT"} {
+          set conflict [expr {$distance < [$layer getSpacing]}]
+        } else {
+          set limit [required_spacing $layer $kind [expr {$name eq $owner}]]
+          set conflict [expr {$distance == 0 ? $name ne $owner : $distance < $limit}]
+        }
+        if {$conflict} {
+          lappend found [format "%s %s (%s %s %s %s) against %s (%s %s %s %s)" $name [$layer getName] \
+            {*}[lmap value [list $ix1 $iy1 $ix2 $iy2] {um $value}] $owner \
             {*}[lmap value [list $x1 $y1 $x2 $y2] {um $value}]]
         }
       }
     }
   }
+  return $found
 }
 
 # A box of a master in design coordinates.
@@ -451,14 +556,14 @@ proc placed_box {transform x1 y1 x2 y2} {
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
-set conflicts {}
+# OBSTACLES
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
         if {[[$box getTechLayer] getRoutingLevel] >= 2} {
-          hold_against [$net getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          add_shape [$net getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] supply
         }
         continue
       }
@@ -470,12 +575,14 @@ foreach net [$block getNets] {
       foreach shape [$via getBoxes] {
         set layer [$shape getTechLayer]
         if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
-        hold_against [$net getName] $layer [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
-          [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]
+        add_shape [$net getName] $layer [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+          [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}] supply
       }
     }
   }
 }
+
+# The tiles carry only their supply grid on TopMetal1, so their obstruction there counts as supply.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock [$inst findITerm clk]
@@ -487,27 +594,50 @@ foreach inst [$block getInsts] {
   foreach obstruction [[$inst getMaster] getObstructions] {
     set layer [$obstruction getTechLayer]
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
-    hold_against [$inst getName] $layer {*}[placed_box $transform [$obstruction xMin] [$obstruction yMin] \
-                                                [$obstruction xMax] [$obstruction yMax]] $exempt
+    set kind [expr {$layer eq $::htree_drop ? "supply" : "obstruction"}]
+    add_shape [$inst getName] $layer {*}[placed_box $transform [$obstruction xMin] [$obstruction yMin] \
+                                         [$obstruction xMax] [$obstruction yMax]] $kind $exempt
   }
+}
+foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set owner [expr {$net eq "NULL" ? [$inst getName] : [$net getName]}]
+    set kind [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? "supply" : "pin"}]
     foreach {layer rect} [join [$iterm getGeometries]] {
       if {[$layer getRoutingLevel] < 2} continue
-      hold_against $owner $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      add_shape $owner $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $kind
     }
   }
 }
 foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set owner [expr {$net eq "NULL" ? [$bterm getName] : [$net getName]}]
+  set kind [expr {[$bterm getSigType] in {POWER GROUND} ? "supply" : "pin"}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      hold_against [$bterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      add_shape $owner [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind
     }
   }
 }
-foreach item $drawn {
-  hold_against {*}$item
+
+# Each shape of a route is held against what is already drawn and then joins it.
+proc draw_route {name paths {skip 0}} {
+  set conflicts {}
+  foreach element [lrange [route_elements $paths] $skip end] {
+    foreach box [element_boxes $element] {
+      lassign $box layer x1 y1 x2 y2
+      if {![held $layer]} continue
+      lappend conflicts {*}[conflicts_of $name {*}$box]
+      add_shape $name {*}$box drawn
+    }
+  }
+  return $conflicts
+}
+
+set conflicts {}
+dict for {name paths} $routes {
+  lappend conflicts {*}[draw_route $name $paths]
 }
 set conflicts [lsort -unique $conflicts]
 if {[llength $conflicts]} {
@@ -517,10 +647,165 @@ if {[llength $conflicts]} {
   error "htree wires: [llength $conflicts] drawn shapes too close to other shapes"
 }
 
+# ROOT AND TRUNK ROUTES
+# The root net, the trunk and the split join cells that the flow places by delay and legalizes,
+# so their routes are searched. Each connection takes the shortest candidate that clears every
+# shape drawn so far: along one Metal5 track, or with one TopMetal1 drop at the load, at the
+# driver or in a column up to 20 um beside them. A via pair costs as much as 1 um of wire. The
+# root net drops from the middle of the root pin.
+set ::htree_column_step [expr {round(1.14 * $dbu)}]
+set ::htree_column_margin [expr {round(20.0 * $dbu)}]
+set ::htree_via_cost [expr {round(1.0 * $dbu)}]
+
+# Up to six sites on Metal5 tracks, and the site at a given height if the pin has room there,
+# which allows a straight run between neighbouring cells off the track grid.
+proc access_sites {iterm target_x target_y {level_y ""}} {
+  set sites [via1_sites $iterm $target_x $target_y]
+  set on_track [lmap site $sites {expr {[lindex $site 3] < 1000000 ? $site : [continue]}}]
+  set sites [lrange [expr {[llength $on_track] ? $on_track : $sites}] 0 5]
+  if {$level_y ne ""} {
+    lappend sites {*}[lrange [via1_sites $iterm $target_x $target_y $level_y] 0 0]
+  }
+  return $sites
+}
+
+proc candidates {layer xs ys sites iterm} {
+  set via_up [dict get $::htree_stack [$::htree_run getRoutingLevel]]
+  set run_level [$::htree_run getRoutingLevel]
+  set drop_level [$::htree_drop getRoutingLevel]
+  set result {}
+  foreach site $sites {
+    lassign $site xt yt via1
+    set down_run [list {*}[stack_steps $run_level 1 $via1] [pin_step $iterm]]
+    set down_drop [list {*}[stack_steps $drop_level 1 $via1] [pin_step $iterm]]
+    set dy [expr {abs($yt - $ys)}]
+    if {$layer eq $::htree_drop} {
+      if {$dy < $::htree_min_drop} continue
+      if {$xt == $xs} {
+        lappend result [list $dy [list [list to $xs $yt] {*}$down_drop]]
+      } else {
+        lappend result [list [expr {$dy + abs($xt - $xs) + $::htree_via_cost}] \
+                          [list [list to $xs $yt] [list via $via_up] [list to $xt $yt] {*}$down_run]]
+      }
+      continue
+    }
+    if {$yt == $ys} {
+      set steps [expr {$xt == $xs ? {} : [list [list to $xt $ys]]}]
+      lappend result [list [expr {abs($xt - $xs)}] [list {*}$steps {*}$down_run]]
+    }
+    if {$dy < $::htree_min_drop} continue
+    set columns [list $xs $xt]
+    set low [expr {min($xs, $xt) - $::htree_column_margin}]
+    set high [expr {max($xs, $xt) + $::htree_column_margin}]
+    for {set x $low} {$x <= $high} {incr x $::htree_column_step} {
+      lappend columns [snap $x 5]
+    }
+    foreach xm [lsort -unique -integer $columns] {
+      set steps {}
+      if {$xm != $xs} {
+        lappend steps [list to $xm $ys]
+      }
+      lappend steps [list via $via_up] [list to $xm $yt]
+      set cost [expr {abs($xm - $xs) + $dy + abs($xt - $xm) + $::htree_via_cost}]
+      if {$xm == $xt} {
+        lappend steps {*}$down_drop
+      } else {
+        lappend steps [list via $via_up] [list to $xt $yt] {*}$down_run
+        incr cost $::htree_via_cost
+      }
+      lappend result [list $cost $steps]
+    }
+  }
+  return $result
+}
+
+# Tries the candidates, cheapest first, and draws the first that is clear. Each candidate is
+# {cost path}.
+proc connect {name paths options} {
+  set drawn [llength [route_elements $paths]]
+  foreach option [lsort -integer -index 0 $options] {
+    set path [lindex $option 1]
+    set clear 1
+    foreach element [lrange [route_elements [list {*}$paths $path]] $drawn end] {
+      foreach box [element_boxes $element] {
+        lassign $box layer
+        if {![held $layer]} continue
+        if {[llength [conflicts_of $name {*}$box]]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} break
+    }
+    if {$clear} {
+      draw_route $name [list {*}$paths $path] $drawn
+      return $path
+    }
+  }
+  error "htree wires: no clear route for $name among [llength $options] candidates"
+}
+
+# root net
+set root_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set root_x [snap [expr {([$root_box xMin] + [$root_box xMax]) / 2}] 5]
+set root_y [snap [expr {([$root_box yMin] + [$root_box yMax]) / 2}] 5]
+foreach net [list {*}$trunk_nets $split_net] {
+  set name [$net getName]
+  set driver [$net getFirstOutput]
+  set paths {}
+  foreach load [$net getITerms] {
+    if {$load eq $driver || ![$load isInputSignal]} continue
+    lassign [pin_point $load] load_x load_y
+    if {$net eq $root_net} {
+      set sites [access_sites $load $root_x $root_y]
+      set options [lmap option [candidates $::htree_drop $root_x $root_y $sites $load] {
+        list [lindex $option 0] [list [list start [$::htree_drop getName] $root_x $root_y] {*}[lindex $option 1]]
+      }]
+    } elseif {![llength $paths]} {
+      set options {}
+      lassign [pin_point $driver] driver_x driver_y
+      foreach site [access_sites $load $driver_x $driver_y] {
+        foreach source [access_sites $driver $load_x $load_y [lindex $site 1]] {
+          lassign $source xs ys via1
+          set rise [list [list start Metal1 $xs $ys] [pin_step $driver] {*}[stack_steps 1 $run_level $via1] \
+                      [list at $name.source]]
+          foreach option [candidates $::htree_run $xs $ys [list $site] $load] {
+            lappend options [list [lindex $option 0] [list {*}$rise {*}[lindex $option 1]]]
+          }
+        }
+      }
+    } else {
+      lassign [lindex [lindex $paths 0] 0] - - xs ys
+      set options [lmap option [candidates $::htree_run $xs $ys [access_sites $load $xs $ys $ys] $load] {
+        list [lindex $option 0] [list [list from $name.source] {*}[lindex $option 1]]
+      }]
+    }
+    lappend paths [connect $name $paths $options]
+  }
+  dict set routes $name $paths
+}
+
 # SPECIAL WIRES
 # The routers leave special nets alone, so the drawn wires go in as special wires until detailed
 # routing has ended. htree_release.tcl then turns them into routed wires for extraction, from the
-# route kept in the net's htree_route property.
+# route kept in the net's htree_route property, with the clock rule.
+# The rule names every routing layer up to TopMetal1, the stacks' layers at their defaults, since a
+# DEF reader rejects a net's segment on a layer that its rule leaves out.
+set rule [$block findNonDefaultRule htree_clock]
+if {$rule eq "NULL"} {
+  set rule [odb::dbTechNonDefaultRule_create $block htree_clock]
+  for {set level 1} {$level <= $drop_level} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+    if {[dict exists $::htree_width [$layer getName]]} {
+      $layer_rule setWidth [dict get $::htree_width [$layer getName]]
+      $layer_rule setSpacing [dict get $::htree_spacing [$layer getName]]
+    } else {
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
 dict for {name paths} $routes {
   set net [$block findNet $name]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -541,6 +826,43 @@ dict for {name paths} $routes {
     $iterm setSpecial
   }
   $net setDoNotTouch 1
+  $net setNonDefaultRule $rule
   odb::dbStringProperty_create $net htree_route $paths
   puts "htree wires: $name [join [lmap {layer value} $length {format "%s %s um" $layer [um $value]}] ", "]"
 }
+odb::dbIntProperty_create $block htree_nets [dict size $routes]
+
+# KEEP-OUT
+# The router must stay the clock rule's spacing away from every drawn Metal5 shape: the runs and
+# the Metal5 landings of the via stacks, which at the foot of a TopMetal1 drop are wider than the
+# run (a routed wire came 0.430 um from one when only the runs were bordered). A routing obstruction
+# borders each shape, as wide as that spacing less the layer's minimum spacing, which the router
+# keeps from an obstruction in any case. TopMetal1 lies above the routing layers. The boxes are
+# kept in the block's htree_keepout property, so that htree_release.tcl removes exactly these.
+set band [expr {[dict get $::htree_spacing [$::htree_run getName]] - [$::htree_run getSpacing]}]
+set runs 0
+set landings 0
+set keepout {}
+dict for {name paths} $routes {
+  foreach element [route_elements $paths] {
+    foreach box [element_boxes $element] {
+      lassign $box layer x1 y1 x2 y2
+      if {$layer ne $::htree_run} continue
+      if {[lindex $element 0] eq "wire"} {
+        incr runs
+      } else {
+        incr landings
+      }
+      foreach edge [list [list [expr {$x1 - $band}] $y2 [expr {$x2 + $band}] [expr {$y2 + $band}]] \
+                         [list [expr {$x1 - $band}] [expr {$y1 - $band}] [expr {$x2 + $band}] $y1] \
+                         [list [expr {$x1 - $band}] $y1 $x1 $y2] \
+                         [list $x2 $y1 [expr {$x2 + $band}] $y2]] {
+        set box [[odb::dbObstruction_create $block $layer {*}$edge] getBBox]
+        lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+odb::dbStringProperty_create $block htree_keepout $keepout
+puts "htree wires: [dict size $routes] nets drawn, $runs Metal5 runs and $landings Metal5 via landings\
+      bordered by [llength $keepout] obstructions [um $band] um wide"

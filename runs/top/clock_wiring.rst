@@ -93,9 +93,9 @@ Trunk folded into two rows
 
 A second trial drew the root net, trunk and split again, with the trunk laid
 out so that no run can cross another trunk cell's pin. It ran on commit 3641d1a.
-Its scripts are kept as a patch (``runs/top/clock_wiring_fold.patch``, which
-also applies to ffd8093) and are not part of the flow, since its top did not
-sign off. Once the delay cells are in,
+Its scripts were kept as a patch outside the flow, since its top did not
+sign off; they entered the flow with the fourth trial below. Once the delay
+cells are in,
 ``flow/top/htree.tcl`` folds the chain from the root buffer to the trunk's
 last buffer into the two rows north of the arm drivers. The root buffer stands
 in the first row with its input under the middle of the root pin, so the root
@@ -306,3 +306,105 @@ What failed or went unchecked
 * The change (a ``repair_design`` on placement parasitics, detailed placement
   and an incremental global route at the end of
   ``flow/top/post_global_route.tcl``) is not kept, since it did not route.
+
+Resizing after antenna repair, and a border round the via landings
+-------------------------------------------------------------------
+
+The fourth trial took the folded trunk with two further changes into the flow,
+on commit d479475 in a clone outside the repository, at four threads. It
+started from the third run's tree database (the tree step's inputs had not
+changed), so it ran global routing, detailed routing, the final stage, the
+top's sign-off and the own timing, clock and floorplan checks against the
+release 1.1 tile.
+
+* ``flow/top/post_global_route.tcl`` reads every driver's load against its
+  limit on global-route parasitics after antenna repair, at both corners, and
+  gives each standard cell past the flow's ``CAP_MARGIN`` (50%) the next drive
+  strength of its own cell, in rounds until none is left. It adds no buffer,
+  so no net gains a load. Tile outputs are left as they are. Detailed
+  placement and an incremental global route follow each round. In the trial:
+  ``round 1, 73 pins past 50%, 32 drivers to resize``, then 1, then none; 33
+  drivers resized (mostly ``buf_1`` to ``buf_2``, ``place8396`` among them), in
+  9 seconds. The 41 pins left past the margin are tile outputs.
+* ``flow/top/htree_wires.tcl`` borders every Metal5 shape of the drawn nets,
+  the via landings as well as the runs: ``22 Metal5 runs and 64 Metal5 via
+  landings bordered by 344 obstructions 0.270 um wide``. The boxes are kept in
+  a block property, and ``htree_release.tcl`` removes exactly those and stops
+  if any is missing (``344 keep-out obstructions removed``).
+* ``signoff/own/floorplan_targets.tcl`` now measures the nearest Metal5 shape
+  of any other signal or clock net to the drawn nets' Metal5 shapes, via
+  landings included, and fails under the rule's 0.48 um. The new case
+  ``tests/cases/floorplan_targets/htree_spacing.def`` puts a link wire 0.56 um
+  from an arm's run and 0.35 um from its TopVia1 landing, and fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Folded trunk, third run
+     - Fourth trial
+   * - global route overflow, Metal5 use
+     - 0, 7.14%
+     - 0, 7.19%
+     - 0, 7.18%
+   * - drawn nets kept as drawn to the final database
+     - 6 (arms and taps)
+     - 16 of 16
+     - 16 of 16
+   * - detailed route violations
+     - 0
+     - 0
+     - 0
+   * - nearest other Metal5 shape to a drawn clock net
+     - 0.220 um
+     - 0.430 um (a TopVia1 landing)
+     - 0.540 um
+   * - sign-off electrical (slow)
+     - pass
+     - fail, ``place8396/X`` 316.1 of 300 fF
+     - pass, worst a tile output pin, 198.7 of 222.2 fF
+   * - sign-off setup at slow / hold at fast (top)
+     - +0.239 / +0.093 ns
+     - +0.169 / +0.098 ns
+     - +0.118 / +0.108 ns
+   * - flat setup at slow / hold at fast
+     - +0.191 / +0.029 ns
+     - +0.120 / +0.029 ns
+     - +0.118 / +0.029 ns
+   * - insertion at slow
+     - 4.719 to 5.013 ns
+     - 4.621 to 4.879 ns
+     - 4.612 to 4.875 ns
+   * - skew at slow / fast
+     - 0.472 / 0.204 ns
+     - 0.435 / 0.199 ns
+     - 0.440 / 0.198 ns
+   * - tap spread at slow / fast
+     - 2.2 / 1.5 ps
+     - 1.4 / 0.7 ps
+     - 0.1 / 0.1 ps
+   * - link window at fast
+     - 1.879 to 2.602 ns
+     - not recorded
+     - 1.844 to 2.575 ns
+   * - top hold buffers
+     - 1.95%
+     - 1.92%
+     - 1.94% (257 cells)
+
+The top's sign-off passed every check but ``record``
+(``excepted_endpoints: 1182, recorded as 1186``), which compares with the
+release 1.1 record; a release run records its own figures.
+
+What stays thin or unchecked
+----------------------------
+
+* The earliest flop is 0.012 ns above the 4.6 ns lower insertion bound at
+  slow. The trunk's ``extraction_lag`` of 0.13 ns was set on the router's
+  wiring of the trunk and was not set again for the drawn wiring.
+* Top setup at slow fell from +0.239 to +0.118 ns against release 1.1. The
+  paths were not traced; the first two runs of the folded trunk moved by
+  0.08 ns between layouts that differ only in the split.
+* The scan shift, four-state, IR split, strict antenna and density checks and
+  the hand-off were not run on this trial; the release run runs them.

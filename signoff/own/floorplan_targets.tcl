@@ -5,6 +5,7 @@ set in_line_tolerance 0.5                  ;# um between a link pin and its tile
 set pin_access_max 3.0                     ;# um outside the tile, stub at a tile clock pin
 set htree_run_layer Metal5                 ;# horizontal H-tree runs
 set htree_drop_layer TopMetal1             ;# vertical H-tree runs, no other signal
+set htree_run_spacing 0.48                 ;# um, H-tree clock rule on Metal5 to any other signal
 
 set failures {}
 proc fail {message} {
@@ -212,10 +213,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # H-TREE WIRES
-# The H-tree nets are the four tap nets, which reach the tile clock pins, and the arms, which feed
-# their tap buffers. Every wire segment of them is read. A stub on a tile clock pin's own layer,
-# in line with the pin and at most pin_access_max outside the tile, is the pin's access, since the
-# pin lies under the tile's obstruction. Vias are not runs and are not judged.
+# The H-tree nets are the four tap nets, which reach the tile clock pins, the arms, which feed
+# their tap buffers, and the nets from the clk pin to the arm drivers: the root net, the trunk from
+# buffer to buffer and the split. Every wire segment of them is read. A stub on a tile clock pin's
+# own layer, in line with the pin and at most pin_access_max outside the tile, is the pin's access,
+# since the pin lies under the tile's obstruction. Vias are not runs and are not judged.
 proc wire_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -235,7 +237,18 @@ proc wire_shapes {net} {
           set via [$shape getVia]
         }
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        lappend shapes [list via $layers {*}[box $shape]]
+        # each layer's box of the via, placed where the shape stands
+        set outline [$via getBBox]
+        set dx [expr {[$shape xMin] - [$outline xMin]}]
+        set dy [expr {[$shape yMin] - [$outline yMin]}]
+        set landings {}
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq "NULL"} continue
+          lappend landings [list [[$via_box getTechLayer] getName] \
+                              {*}[lmap value [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]] \
+                                    delta [list $dx $dy $dx $dy] {expr {($value + $delta) / double($::dbu)}}]]
+        }
+        lappend shapes [list via $layers {*}[box $shape] $landings]
       } else {
         lappend shapes [list wire [[$shape getTechLayer] getName] {*}[box $shape]]
       }
@@ -276,6 +289,34 @@ dict for {name inst} $tiles {
       dict set htree_nets [[$input getNet] getName] [$input getNet]
     }
   }
+}
+
+# From the root pin, each buffer's output net is followed until it reaches an arm driver.
+set arm_drivers {}
+dict for {name net} $htree_nets {
+  if {![dict exists $tap_pins $name] && [$net getFirstOutput] ne "NULL"} {
+    lappend arm_drivers [[$net getFirstOutput] getInst]
+  }
+}
+set trunk_net [expr {$root eq "NULL" ? "NULL" : [$root getNet]}]
+if {$trunk_net eq "NULL"} {
+  fail "clk has no net"
+}
+for {set depth 0} {$trunk_net ne "NULL"} {incr depth} {
+  dict set htree_nets [$trunk_net getName] $trunk_net
+  set loads {}
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength [lmap iterm $loads {expr {[$iterm getInst] in $arm_drivers ? 1 : [continue]}}]]} break
+  set output [expr {[llength $loads] == 1 ? [[[lindex $loads 0] getInst] findITerm X] : "NULL"}]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || $depth >= 30} {
+    fail "the clock trunk ends at [$trunk_net getName] without reaching an arm driver"
+    break
+  }
+  set trunk_net [$output getNet]
 }
 
 set htree_length {}
@@ -325,10 +366,7 @@ dict for {layer length} $htree_length {
 }
 
 # SIGNALS ON THE H-TREE LAYER
-# No other signal net may use TopMetal1, apart from the via stack that the router drops from the
-# root pin, inside that pin.
-set root_net [expr {$root eq "NULL" ? "NULL" : [$root getNet]}]
-set root_box [expr {[llength $root_pins] == 1 ? [box [$root getBBox]] : {}}]
+# No other signal net may use TopMetal1.
 set on_drop_layer {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $htree_nets [$net getName]]} continue
@@ -343,9 +381,6 @@ foreach net [$block getNets] {
   foreach shape $shapes {
     lassign $shape kind layers x1 y1 x2 y2
     if {$htree_drop_layer ni $layers} continue
-    if {$kind eq "via" && $net eq $root_net && [llength $root_box] &&
-        $x1 >= [lindex $root_box 0] && $y1 >= [lindex $root_box 1] &&
-        $x2 <= [lindex $root_box 2] && $y2 <= [lindex $root_box 3]} continue
     lappend on_drop_layer [$net getName]
     break
   }
@@ -354,6 +389,87 @@ if {[llength $on_drop_layer]} {
   fail "[llength $on_drop_layer] signal nets besides the H-tree have wires on $htree_drop_layer, first [lrange $on_drop_layer 0 2]"
 } else {
   puts "no signal net besides the H-tree on $htree_drop_layer"
+}
+
+# SPACING TO THE H-TREE ON ITS RUN LAYER
+# No routed wire or via landing of another signal or clock net may come nearer than the clock
+# rule's spacing to a Metal5 shape of an H-tree net: its runs and the Metal5 landings of its vias,
+# which at a TopMetal1 drop are wider than the run. Supply shapes keep the layer's own spacing,
+# which the design rule check judges.
+proc layer_boxes {net layer} {
+  set boxes {}
+  foreach shape [wire_shapes $net] {
+    lassign $shape kind layers x1 y1 x2 y2 landings
+    if {$kind eq "wire"} {
+      if {$layers eq $layer} {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+      }
+      continue
+    }
+    foreach landing $landings {
+      if {[lindex $landing 0] eq $layer} {
+        lappend boxes [lrange $landing 1 end]
+      }
+    }
+  }
+  return $boxes
+}
+
+set bin 50.0
+set clock_bins {}
+set clock_boxes 0
+dict for {name net} $htree_nets {
+  foreach clock_box [layer_boxes $net $htree_run_layer] {
+    incr clock_boxes
+    lassign $clock_box x1 y1 x2 y2
+    for {set bx [expr {int(floor(($x1 - $htree_run_spacing) / $bin))}]} {$bx <= int(floor(($x2 + $htree_run_spacing) / $bin))} {incr bx} {
+      for {set by [expr {int(floor(($y1 - $htree_run_spacing) / $bin))}]} {$by <= int(floor(($y2 + $htree_run_spacing) / $bin))} {incr by} {
+        dict lappend clock_bins "$bx $by" [list $name {*}$clock_box]
+      }
+    }
+  }
+}
+if {$clock_boxes == 0} {
+  fail "no H-tree net has a shape on $htree_run_layer"
+}
+set nearest ""
+set too_near {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $htree_nets [$net getName]]} continue
+  foreach other [layer_boxes $net $htree_run_layer] {
+    lassign $other x1 y1 x2 y2
+    for {set bx [expr {int(floor($x1 / $bin))}]} {$bx <= int(floor($x2 / $bin))} {incr bx} {
+      for {set by [expr {int(floor($y1 / $bin))}]} {$by <= int(floor($y2 / $bin))} {incr by} {
+        if {![dict exists $clock_bins "$bx $by"]} continue
+        foreach item [dict get $clock_bins "$bx $by"] {
+          lassign $item name cx1 cy1 cx2 cy2
+          set gap_x [expr {max(0.0, max($x1, $cx1) - min($x2, $cx2))}]
+          set gap_y [expr {max(0.0, max($y1, $cy1) - min($y2, $cy2))}]
+          set distance [expr {hypot($gap_x, $gap_y)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance [$net getName] $name $x1 $y1]
+          }
+          if {$distance < $htree_run_spacing - 0.0005} {
+            dict set too_near [$net getName] $name
+          }
+        }
+      }
+    }
+  }
+}
+if {$nearest eq ""} {
+  puts "no other net on $htree_run_layer within [format %.2f $htree_run_spacing] um of the H-tree\
+        ($clock_boxes H-tree shapes)"
+} else {
+  lassign $nearest distance other name x y
+  set text [format "nearest other net on %s to the H-tree: %.3f um, %s to %s at (%.3f, %.3f)" \
+              $htree_run_layer $distance $other $name $x $y]
+  if {[dict size $too_near]} {
+    fail "[dict size $too_near] nets closer than [format %.2f $htree_run_spacing] um to the H-tree on\
+          $htree_run_layer; $text"
+  } else {
+    puts "$text ($clock_boxes H-tree shapes, at least [format %.2f $htree_run_spacing] um)"
+  }
 }
 
 puts "checked the sides of $tile_pins_checked tile pins and $ports_checked ports"

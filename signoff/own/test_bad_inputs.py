@@ -114,10 +114,14 @@ def test_hold_buffers_fail_in_tile(tmp_path):
     assert "PASS hold buffers xbr_top: 0 cells" in text
 
 
+def floorplan_targets(tmp_path, case):
+    top = odb_from_def(tmp_path, case, CASES / "floorplan_targets/xbr_tile.lef")
+    return run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(OWN / "floorplan_targets.tcl")],
+               {"OWN_TOP_DB": str(top)})
+
+
 def test_floorplan_targets_fail(tmp_path):
-    top = odb_from_def(tmp_path, "floorplan_targets/xbr_top.def", CASES / "floorplan_targets/xbr_tile.lef")
-    status, text = run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(OWN / "floorplan_targets.tcl")],
-                       {"OWN_TOP_DB": str(top)})
+    status, text = floorplan_targets(tmp_path, "floorplan_targets/xbr_top.def")
     assert status == 1, text
     assert "u_tile3 is R0, expected R180" in text
     assert "channel between u_tile0 and u_tile2 is 60.00 um" in text
@@ -128,14 +132,36 @@ def test_floorplan_targets_fail(tmp_path):
 # tile clock pin reaches 8 um into the channel, and a link net has a wire on TopMetal1. The root
 # pin's via, the other stubs and the east arm are as the flow draws them.
 def test_floorplan_targets_fail_on_htree_layers(tmp_path):
-    top = odb_from_def(tmp_path, "floorplan_targets/htree_layers.def", CASES / "floorplan_targets/xbr_tile.lef")
-    status, text = run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(OWN / "floorplan_targets.tcl")],
-                       {"OWN_TOP_DB": str(top)})
+    status, text = floorplan_targets(tmp_path, "floorplan_targets/htree_layers.def")
     assert status == 1, text
     assert "H-tree net clk_arm_west has 1 runs off Metal5 and TopMetal1, first vertical run on Metal4" in text
     assert "H-tree net clk_tap_u_tile2 has 1 runs off Metal5 and TopMetal1, first vertical run on Metal2" in text
     assert "1 signal nets besides the H-tree have wires on TopMetal1, first link0_rx_valid" in text
     assert "FAIL 3 floorplan targets missed" in text
+
+
+# The case's tiles, arms and taps are good. Its root net reaches the root buffer by a Metal4 run
+# and its trunk leaves the root buffer on Metal3, as the router would draw them. The split is drawn
+# as the flow draws it.
+def test_floorplan_targets_fail_on_trunk_layers(tmp_path):
+    status, text = floorplan_targets(tmp_path, "floorplan_targets/htree_trunk.def")
+    assert status == 1, text
+    assert "H-tree net clk has 1 runs off Metal5 and TopMetal1, first vertical run on Metal4" in text
+    assert "H-tree net clk_trunk_start has 1 runs off Metal5 and TopMetal1, first horizontal run on Metal3" in text
+    assert "H-tree nets: clk clk_arm_east clk_arm_west clk_split clk_tap_u_tile0" in text
+    assert "FAIL 2 floorplan targets missed" in text
+
+
+# The case's root net, trunk, split, arms and taps are drawn on Metal5 and TopMetal1 only. A link
+# net's Metal5 wire runs 0.56 um from the west arm's run but 0.35 um from the Metal5 landing of the
+# arm's TopVia1, which is wider than the run.
+def test_floorplan_targets_fail_on_htree_spacing(tmp_path):
+    status, text = floorplan_targets(tmp_path, "floorplan_targets/htree_spacing.def")
+    assert status == 1, text
+    assert ("1 nets closer than 0.48 um to the H-tree on Metal5; nearest other net on Metal5 to the H-tree: "
+            "0.350 um, link0_rx_valid to clk_arm_west") in text
+    assert "runs off Metal5 and TopMetal1" not in text
+    assert "FAIL 1 floorplan targets missed" in text
 
 
 def test_ir_split_fails_on_sum():

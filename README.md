@@ -137,12 +137,10 @@ Listed, not closed:
   installed detailed router reads routed wires back wrongly (`DRT-1010`,
   `runs/top/eco_hold.rst`), so the ECO stage can only swap cells of the same
   outline;
-- the root net, the trunk and the split are routed by the router on Metal4
-  and Metal5; a second trial drew them with the trunk folded into two rows and
-  routed clean, but its top failed sign-off on one net's capacitance (316.1 of
-  300 fF), and a repair after antenna repair split every net that the diodes
-  took past the fanout limit and did not finish routing, so the release keeps
-  the release 1.0 wiring (`runs/top/clock_wiring.rst`);
+- release 1.1 (ffd8093) leaves the root net, the trunk and the split to the
+  router on Metal4 and Metal5; the flow after it draws them as well, with the
+  trunk folded into two rows (`runs/top/clock_wiring.rst`, fourth trial), and
+  no release run has yet been made of that flow;
 - the rails under no strap keep their own via stacks to TopMetal1, since no
   Metal5 strap crosses them;
 - the two halves of the `VSS` strap cut over the root pin end 8.86 um and
