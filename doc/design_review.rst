@@ -307,7 +307,7 @@ unless it says otherwise.
        sign-off is fed where the chip and the top will feed it.
      - ``signoff/xbr_top.power.toml`` and ``xbr_tile.power.toml``;
        ``make own-ir-split``
-     - fixed: top 0.277%, tile 0.045%, both 0.32% fed so (the 2.2 um straps gave 2.60% at the top)
+     - fixed: top 0.270%, tile 0.045%, both 0.31% fed so (the 2.2 um straps gave 2.60% at the top)
    * - HR-2
      - The top's models omitted the 5% derates, so a chip's STA read them up
        to 0.31 ns better than flat timing; the tile's models read up to
@@ -333,7 +333,7 @@ unless it says otherwise.
        5.1 ns at fast.
      - ``make handoff`` (``read_back/sdc.txt``); ``make own-flat-timing``
        (``link_window``)
-     - fixed: every SDC read back in plain commands; link window at fast 1.879 to 2.602 ns, link output hold +0.459 ns at fast
+     - fixed: every SDC read back in plain commands; link window at fast 1.844 to 2.575 ns, link output hold +0.408 ns at fast
    * - HR-4
      - The abstract obstructed on TopMetal2 only the straps, so a chip router
        could run signals between them over the H-tree, and the corridor to
@@ -367,12 +367,14 @@ unless it says otherwise.
        although no tool here analyses crosstalk.
      - medium
      - The H-tree script draws every net from the root pin to the tile pins
-       on Metal5 and TopMetal1 under a rule of double spacing, with routing
-       obstructions beside the runs until detailed routing ends.
-     - ``make own-floorplan-targets``; bad case
-       ``tests/cases/floorplan_targets/htree_trunk.def``;
-       ``runs/top/clock_wiring.rst``
-     - open: a second trial folds the trunk into two rows and routes clean (clock runs 0.54 um from other Metal5 wires, against 0.22 um), but its top fails sign-off on one spine net at 316.1 of 300 fF after three rounds of antenna repair, and a repair after antenna repair did not finish routing; the release keeps the 1.0 wiring
+       on Metal5 and TopMetal1 under a rule of double width and spacing, with
+       the trunk folded into two rows and routing obstructions round every
+       drawn Metal5 shape until detailed routing ends. After antenna repair
+       the flow resizes drivers past their capacitance margin.
+     - ``make own-floorplan-targets``; bad cases
+       ``tests/cases/floorplan_targets/htree_trunk.def`` and
+       ``htree_spacing.def``; ``runs/top/clock_wiring.rst``
+     - fixed: 16 of 16 clock nets drawn from the root pin, nearest other Metal5 0.540 um (0.220 um in 1.0), tap spread 0.1 / 0.1 ps, insertion 4.612 to 4.875 ns; top sign-off +0.118 / +0.108 ns (fourth attempt; the first release run of the drawn trunk stopped at global routing, the second trial failed capacitance at 316.1 of 300 fF, the third did not finish routing)
    * - HR-8
      - The release 1.0 closing run was moved forward twice while it ran, and
        two own checks were fixed and rerun after it.
@@ -380,7 +382,7 @@ unless it says otherwise.
      - One ``make signoff`` from a clean checkout of the release commit with
        an empty build folder, not moved, stopped or partly rerun.
      - ``runs/signoff_1_1.rst``
-     - done: the release run of commit ffd8093 gives SIGNOFF PASS at both levels, passes every own check and reads the hand-off back at every corner. Earlier runs: 87fe2d1 failed the hand-off read-back on the models (HR-2), 9febafe the top's hold by 0.020 ns (HR-9) and the strict antenna deck (HR-10)
+     - done: the release run of commit 7af2333 gives SIGNOFF PASS at both levels, passes every own check and reads the hand-off back at every corner. Earlier runs: ffd8093 passed as well with the router's root wiring (HR-7 open), 87fe2d1 failed the hand-off read-back on the models (HR-2), 9febafe the top's hold by 0.020 ns (HR-9) and the strict antenna deck (HR-10)
    * - HR-9
      - A release run of commit 9febafe missed the top's hold by 0.020 ns at fast from
        ``scan_in[8]`` to a matcher flop, after the flow's repair at global

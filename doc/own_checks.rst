@@ -56,8 +56,10 @@ Targets
    * - ``own-floorplan-targets``
      - tiles R0, MY, MX and R180 in their quadrants; channels at most 40 um;
        vertical arm at least 500 um; ``clk`` root on TopMetal1 at the spine
-       center; tile and top pins on their sides; H-tree runs on Metal5
-       (horizontal) and TopMetal1 (vertical); no other signal on TopMetal1
+       center; tile and top pins on their sides; every drawn clock net from
+       the root pin to the tile pins runs on Metal5 (horizontal) and TopMetal1
+       (vertical); no other signal on TopMetal1; no other net's Metal5 within
+       0.48 um of a drawn clock net's Metal5 shapes
      - ``floorplan_targets.tcl``
      - ``layout/final.odb`` of the top's sign-off run
      - the layers of other top signals below TopMetal1, which the routers
@@ -172,17 +174,26 @@ insertion.
   flat figure counts the tile four times.
 * The IR figure of each report is the worst rail of its level, so the sum of
   the two bounds the drop of every rail.
-* The H-tree nets are found from the tiles' ``clk`` pins: each pin's net is a
-  tap net, and the input net of the buffer that drives it is an arm. Every
-  routed segment of these nets is read. A horizontal segment must be on
-  Metal5 and a vertical one on TopMetal1. Vias are not judged. The one
-  exception is the pin access at a tile ``clk`` pin, which lies on Metal4
+* The drawn clock nets are found from the tiles' ``clk`` pins and from the
+  ``clk`` port: each tile pin's net is a tap net, and the input net of the
+  buffer that drives it is an arm; from the root pin, each buffer's output
+  net is followed until it reaches an arm driver (the root net, the trunk and
+  the split). Every routed segment of these nets is read. A horizontal segment
+  must be on Metal5 and a vertical one on TopMetal1. Vias are not judged. The
+  one exception is the pin access at a tile ``clk`` pin, which lies on Metal4
   under the tile's obstruction: a stub on the pin's layer, in line with the
   pin, that reaches at most 3.0 um outside the tile (the TopMetal1 drop's half
-  width and spacing from the tile edge, and one Metal5 track). An H-tree net
+  width and spacing from the tile edge, and one Metal5 track). A drawn net
   that is still special, or has no routed wire, fails, since extraction would
-  not see it. No other signal net may have a wire or via on TopMetal1, except
-  the router's via stack inside the ``clk`` root pin.
+  not see it. No other signal net may have a wire or via on TopMetal1.
+* The Metal5 shapes of the drawn nets, runs and via landings, are held
+  against the Metal5 wires and via landings of every other signal and clock
+  net: the nearest must be at least 0.48 um away, the clock rule's spacing
+  (specification, Clocks, Clock wiring). The line gives the nearest pair and
+  where it lies. Supply shapes keep the layer's own spacing, which the design
+  rule check judges. The router's checker in sign-off holds nets with a
+  non-default rule to the LEF's spacing only, so this is the only check of the
+  rule's spacing.
 
 Flat timing also holds every pin of the flat design to its slew, capacitance
 and fanout limits. These are the Liberty's (each pin's ``max_transition`` and

@@ -35,12 +35,30 @@ TopMetal1, since no strap crosses them.
 Clock wiring
 ~~~~~~~~~~~~
 
-The clock wiring is that of release 1.0: the H-tree arms and the tap nets are
-drawn, and the root net, the trunk and the split are routed by the router. A
-trial drew every net from the root pin under a clock rule of double spacing
-and routed clean (``runs/top/clock_wiring.rst``), but on the release placement
-the trunk search found no clear route, and the first release run stopped
-there. That item stays open.
+In release 1.0 the flow drew the H-tree arms and the tap nets, and the router
+took the root net, the trunk and the split. The flow now draws every clock
+net from the root pin to the tile pins on Metal5 and TopMetal1, under a clock
+rule of its own: Metal5 twice the default width at 0.48 um from any other
+signal, derived in the specification (Clocks, Clock wiring).
+
+* The root buffer stands under the middle of the root pin, so the root net is
+  a single TopMetal1 drop. The chain of trunk cells is folded into the two
+  rows north of the arm drivers, each output facing the next cell, so that no
+  trunk wire crosses the pin of another trunk cell. A first release run with
+  the trunk in one row (commit e75a318) found no clear route there.
+* Routing obstructions border every drawn Metal5 shape, the via landings as
+  well as the runs, until detailed routing ends. With the runs alone bordered,
+  a routed wire came 0.430 um from a TopVia1 landing.
+* After antenna repair the flow gives each standard-cell driver past its
+  capacitance margin the next drive strength of its cell, on global-route
+  parasitics. A trial without it failed sign-off on one spine net at 316.1 of
+  300 fF, after antenna repair had added diodes and moved wires behind the
+  flow's own repair. Adding buffers there instead split every net that the
+  diodes took past the fanout limit, and did not finish routing.
+* The floorplan check follows the chain from the ``clk`` pin, holds every
+  drawn net to Metal5 and TopMetal1, and fails any other Metal5 shape within
+  0.48 um of a drawn one, with a failing case for each
+  (``runs/top/clock_wiring.rst``).
 
 Timing views
 ~~~~~~~~~~~~
@@ -126,22 +144,34 @@ Figures
      - PASS, 30 checks (31 with ``--release``)
    * - top IR drop, fed at the strap ends
      - 2.60% (trial on the 1.0 layout)
-     - 0.277%
+     - 0.270%
    * - IR drop, tile / both levels
      - 0.071% / 0.19%
-     - 0.045% / 0.32%
+     - 0.045% / 0.31%
    * - models against flat timing, worst port or tile pin
      - 0.31 ns better (top, link inputs)
      - within 0.005 ns at slow, typical and fast
    * - link insertion window at fast
      - 1.942 to 2.295 ns
-     - 1.879 to 2.602 ns
+     - 1.844 to 2.575 ns
    * - hold buffers, tile / top / flat
      - 1.95 / 6.20 / 2.43%
-     - 3.59 / 1.95 / 3.41%
+     - 3.59 / 1.94 / 3.41%
+   * - top setup at slow / hold at fast
+     - +0.238 / +0.090 ns
+     - +0.118 / +0.108 ns
    * - flat setup at slow / hold at fast
      - +0.189 / +0.044 ns
-     - +0.191 / +0.029 ns
+     - +0.118 / +0.029 ns
+   * - clock nets drawn from the root pin
+     - 6 of 16 (arms and taps)
+     - 16 of 16
+   * - nearest other Metal5 to a drawn clock wire
+     - 0.22 um
+     - 0.540 um
+   * - insertion at slow, tap spread slow / fast
+     - 4.781 to 5.027 ns, 2.7 / 2.5 ps
+     - 4.612 to 4.875 ns, 0.1 / 0.1 ps
    * - pins over slew, capacitance or fanout, flat
      - 2 over the fanout limit (not checked then)
      - 0
@@ -154,9 +184,13 @@ Figures
 
 The tile lost setup, from +0.393 to +0.223 ns. Its first release run had
 +0.300 ns, and the 0.077 ns that came with the SRAM LEF copy were not traced
-to a path. The top's setup and hold stayed at their 1.0 figures. ``signoff/pending`` is
-empty. The release run of commit 87fe2d1 built the same layouts and failed
-only the hand-off's model read-back, which commit ffd8093 mends.
+to a path. The top lost setup with the drawn trunk, from +0.239 ns in the run
+of commit ffd8093 to +0.118 ns, and those paths were not traced either. The
+earliest flop's insertion at slow is 0.012 ns above the 4.6 ns bound.
+``signoff/pending`` is empty. Release 1.1 is commit 7af2333. The release run
+of commit ffd8093 passed as well, with the root net, trunk and split left to
+the router, and that of commit 87fe2d1 built the same tile and failed only the
+hand-off's model read-back, which commit ffd8093 mends.
 
 Release 1.0
 -----------

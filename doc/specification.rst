@@ -787,7 +787,7 @@ Budgets
        the release 1.0 layout, fed so, gives 2.60% on ``VDD`` at 2.2 um, and
        with the straps widened in the solver's own session 1.29 and 1.05% at
        6 and 8 um, which fits 0.46% + 4.7% um / W, about 0.93% at 10 um. The
-       routed 10 um straps drop 0.277% (release 1.1 run), so that session's
+       routed 10 um straps drop 0.270% (release 1.1 run), so that session's
        widened shapes joined the rest worse than drawn ones do
 
 The link port figures are worst cases at the slow corner with our registers at

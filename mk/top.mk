@@ -130,9 +130,15 @@ top-clock:
 	done
 
 # The merged GDS, so that the tiles' contents show, with the H-tree's wires drawn over it.
+# The whole die, and a close-up of the clock root: root pin, folded trunk and split (TOP_IMAGE_WINDOW,
+# x1 y1 x2 y2 in um).
+TOP_IMAGE_WINDOW ?= 1690 1405 1760 1466
+top_image = klayout -zz -r flow/top/layout_image.py -rd gds=$(TOP_BUILD)/final.gds \
+	-rd layer_props=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd htree_shapes=$(TOP_BUILD)/htree_shapes.txt \
+	-rd image=$(TOP_BUILD)/$(1)
+
 top-image:
 	TOP_IMAGE_DB=$(TOP_BUILD)/final.odb TOP_IMAGE_SHAPES=$(TOP_BUILD)/htree_shapes.txt \
 		openroad -no_init -exit flow/top/htree_shapes.tcl
-	klayout -zz -r flow/top/layout_image.py -rd gds=$(TOP_BUILD)/final.gds \
-		-rd layer_props=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-		-rd htree_shapes=$(TOP_BUILD)/htree_shapes.txt -rd image=$(TOP_BUILD)/routed.png
+	$(call top_image,routed.png)
+	$(call top_image,clock_root.png) -rd window="$(TOP_IMAGE_WINDOW)"

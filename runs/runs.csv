@@ -36,7 +36,10 @@ top-route-11,xbr_top,e266f36,signoff,0.190,0.0,0.077,0,0,222108,"release run of 
 tile-route-6,xbr_tile,87fe2d1,signoff,0.223,0.0,0.029,0,0,458553,"release 1.1 run: no shared tie on SRAM pins, SRAM LEF gate areas net of the macro's own metal; SIGNOFF PASS, 29 checks; IR 0.045%; strict antenna 0 markers"
 top-route-12,xbr_top,87fe2d1,signoff,0.239,0.0,0.093,0,0,217850,"release 1.1 run: SIGNOFF PASS, 30 checks; IR 0.277%; flat +0.191/+0.029 ns; hand-off read-back fails on the models (tile in place 0.171 ns)"
 top-handoff-1,xbr_top,ffd8093,handoff,,,,,,,"make handoff with the late and early model views on the 87fe2d1 build: top and tile models within 0.005 ns of flat timing at slow, typ and fast; GDS and SDC read-backs pass"
-top-clock-2,xbr_top,3641d1a,signoff,0.169,0.0,0.098,0,0,,"trial, not landed: root net, trunk and split drawn with the trunk folded into two rows (runs/top/clock_wiring_fold.patch); SIGNOFF FAIL on one net at 316.1 of 300 fF; flat +0.120/+0.029 ns"
+top-clock-2,xbr_top,3641d1a,signoff,0.169,0.0,0.098,0,0,,"trial, not landed: root net, trunk and split drawn with the trunk folded into two rows (scripts kept as a patch then, in the flow since 7af2333); SIGNOFF FAIL on one net at 316.1 of 300 fF; flat +0.120/+0.029 ns"
 tile-route-7,xbr_tile,ffd8093,signoff,0.223,0.0,0.029,0,0,458553,"release 1.1 run: same layout and figures as 87fe2d1; SIGNOFF PASS, 29 checks"
 top-route-13,xbr_top,ffd8093,signoff,0.239,0.0,0.093,0,0,217850,"release 1.1 run: same layout and figures as 87fe2d1; SIGNOFF PASS, 30 checks; every own check passes; hand-off read back at every corner"
 top-clock-3,xbr_top,3641d1a,grt,,,,,,,"trial, not landed: folded trunk with repair_design after antenna repair; 540 buffers in 244 nets for diode fanout; incremental global route stopped after 56 min"
+top-clock-4,xbr_top,d479475,signoff,0.118,0.0,0.108,0,0,216619,"trial: folded trunk, keep-out round via landings, 33 drivers resized after antenna repair; every check passes but record; flat +0.118/+0.029 ns; nearest other Metal5 0.540 um"
+tile-route-8,xbr_tile,7af2333,signoff,0.223,0.0,0.029,0,0,458553,"release 1.1 run: same tile layout and figures as ffd8093; SIGNOFF PASS, 29 checks (30 with --release)"
+top-route-14,xbr_top,7af2333,signoff,0.118,0.0,0.108,0,0,216619,"release 1.1 run: clock drawn from the root pin, same top as trial top-clock-4; SIGNOFF PASS, 30 checks (31 with --release); every own check passes"

@@ -19,16 +19,16 @@ xbr_top,bench_clkstop_latency_cycles,3
 xbr_top,bench_cycles,165026
 xbr_top,bench_first_flit_latency_cycles,11
 xbr_top,bench_min_port_throughput_pct,91.3
-xbr_top,cell_area_um2,217850
+xbr_top,cell_area_um2,216619
 xbr_top,core_area_um2,9.85549e+06
 xbr_top,die_area_um2,9.88712e+06
-xbr_top,excepted_endpoints,1186
+xbr_top,excepted_endpoints,1182
 xbr_top,exceptions,20
-xbr_top,hold_slack_ns,0.093222
+xbr_top,hold_slack_ns,0.10786
 xbr_top,max_delays_ns,28.51
 xbr_top,period_ns,8.51
-xbr_top,power_mw,235.783
-xbr_top,setup_slack_ns,0.239146
+xbr_top,power_mw,235.957
+xbr_top,setup_slack_ns,0.117511
 xbr_top,synth_cells,8818
-xbr_top,timed_endpoints,8464
-xbr_top,wire_length_um,2.19406e+06
+xbr_top,timed_endpoints,8462
+xbr_top,wire_length_um,2.23606e+06

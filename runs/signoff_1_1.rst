@@ -2,12 +2,13 @@ Release 1.1 run
 ===============
 
 One ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
-ffd8093 with an empty build folder, with the locked limits beside the clone.
+7af2333 with an empty build folder, with the locked limits beside the clone.
 Nothing in the clone was changed while it ran, and no step was stopped or run
-again inside it. It started at 11:14:13 UTC and ended after 8,733 s (2 h
-26 min) with exit status 0. Other jobs shared the machine's cores for most of
-that time. ``signoff run --release`` followed at both levels on the same
-build, into folders of their own.
+again inside it. It started at 16:50:58 UTC and ended after 6,358 s
+(1 h 46 min) with exit status 0. ``signoff run --release`` followed at
+both levels on the same build, into folders of their own: the tile's once the
+tile's sign-off had ended, while the top's flow still ran, and the top's once
+the top's sign-off had ended, beside the own checks.
 
 Verdicts
 --------
@@ -60,10 +61,17 @@ Earlier release runs
 
 * Commit ffd8093 changes only the hand-off scripts: the models as late and
   early views, calibrated apart, and tile pins timed by their worst path
-  (``runs/top/timing_models.rst``). Its run built the same layouts as that of
-  87fe2d1: every figure of both sign-off reports and every own check's figure
-  is the same to the last digit, and only run times differ. It is the
-  release.
+  (``runs/top/timing_models.rst``). Its run, at 11:14:13 UTC on the same day,
+  took 8,733 s and passed everything this run passes, on the same tile and a
+  top whose root net, trunk and split the router had wired. Every figure of
+  both sign-off reports and every own check's figure equalled those of the
+  87fe2d1 run.
+* Commit 7af2333 draws the root net, the trunk and the split as well, folds
+  the trunk into two rows, borders every drawn Metal5 shape against the
+  router and resizes drivers past their capacitance margin after antenna
+  repair (``runs/top/clock_wiring.rst``). It is the release. The tile's
+  layout and figures are those of the ffd8093 run; the top's layout is the
+  fourth clock wiring trial's, figure for figure.
 
 Figures
 -------
@@ -73,50 +81,70 @@ Figures
 
    * - Figure
      - Release 1.0
-     - Release 1.1
+     - ffd8093 run
+     - Release 1.1 (7af2333)
    * - tile setup at slow / hold at fast
      - +0.393 / +0.044 ns
+     - +0.223 / +0.029 ns
      - +0.223 / +0.029 ns
    * - top setup at slow / hold at fast
      - +0.238 / +0.090 ns
      - +0.239 / +0.093 ns
+     - +0.118 / +0.108 ns
    * - tile cell area, routed utilization
      - 444,459 um2, 52.0%
+     - 458,553 um2, 52.7%
      - 458,553 um2, 52.7%
    * - top cell area
      - 223,070 um2
      - 217,850 um2
+     - 216,619 um2
    * - power, tile / top (bench workload)
      - 54.33 / 233.75 mW
      - 54.80 / 235.78 mW
+     - 54.80 / 235.96 mW
    * - IR drop, tile / top / both
      - 0.071 / 0.121 / 0.19% (fed along every strap)
      - 0.045 / 0.277 / 0.32% (fed at strap ends and crossings)
+     - 0.045 / 0.270 / 0.31%
    * - flat setup at slow / hold at fast
      - +0.189 / +0.044 ns
      - +0.191 / +0.029 ns
+     - +0.118 / +0.029 ns
    * - link output hold at slow / fast
      - +0.424 / +0.130 ns
      - +1.254 / +0.459 ns
+     - +1.142 / +0.408 ns
    * - link insertion window at fast
      - 1.942 to 2.295 ns
      - 1.879 to 2.602 ns
+     - 1.844 to 2.575 ns
    * - insertion at slow, skew slow / fast
      - 4.781 to 5.027 ns, 0.418 / 0.175 ns
      - 4.719 to 5.013 ns, 0.472 / 0.204 ns
+     - 4.612 to 4.875 ns, 0.440 / 0.198 ns
    * - tap spread slow / fast
      - 2.7 / 2.5 ps
      - 2.2 / 1.5 ps
+     - 0.1 / 0.1 ps
+   * - clock nets drawn from the root pin, nearest other Metal5
+     - 6 (arms and taps), 0.22 um
+     - 6, 0.220 um
+     - 16, 0.540 um
    * - hold buffers, tile / top / flat
      - 1.95 / 6.20 / 2.43%
      - 3.59 / 1.95 / 3.41%
+     - 3.59 / 1.94 / 3.41%
    * - strict antenna markers
+     - 0
      - 0
      - 0
 
 The tile lost 0.077 ns of setup and 0.015 ns of hold against the trial of its
 tie change alone, with the SRAM LEF copy; the path was not traced. It gained
-791 tie cells.
+791 tie cells. The top lost 0.121 ns of setup with the drawn trunk; those
+paths were not traced either. The earliest flop's insertion at slow is
+0.012 ns above the 4.6 ns bound.
 
 Own checks
 ----------
@@ -125,12 +153,13 @@ Every line of ``make own-checks`` in the run passed:
 
 * flat timing, all four sessions: setup and hold, slew, capacitance and fanout
   (worst slew 0.438 of 0.595 ns, no pin over any limit), and ``link_window``
-  at slow (4.271 to 6.294 ns, covering 5.1 ns) and fast (1.879 to 2.602 ns,
+  at slow (4.141 to 6.188 ns, covering 5.1 ns) and fast (1.844 to 2.575 ns,
   covering 2.193 to 2.550 ns);
-* clock insertion, skew, tap spread, hold buffers, floorplan targets, IR split
-  (0.32%), four-state (317 samples), density (no window over its maximum, 12
-  figures under a minimum left to the chip's fill), scan shift (11 chains,
-  17,986 flops) and the strict antenna deck (0 markers).
+* clock insertion, skew, tap spread, hold buffers, floorplan targets (16
+  drawn clock nets, nearest other Metal5 0.540 um), IR split (0.31%),
+  four-state (317 samples), density (no window over its maximum, 12 figures
+  under a minimum left to the chip's fill), scan shift (11 chains, 17,986
+  flops) and the strict antenna deck (0 markers).
 
 Hand-off
 --------
@@ -150,9 +179,9 @@ against flat timing at every corner::
     PASS xbr_tile in the top GDS has the shapes of the tile GDS on every layer (205869 shapes)
     PASS every SDC of the hand-off read back in plain commands
 
-The calibration moved 565 to 577 top outputs 0.011 to 0.061 ns earlier in the
-early view at each corner, and gave the tile's inputs up to 0.323 ns of setup
-margin (slow). The per-port figures are in ``runs/top/timing_models.rst`` and
+The calibration moved 565 to 576 top outputs 0.011 to 0.061 ns earlier in the
+early view at each corner, and gave the tile's inputs up to 0.319 ns of setup
+margin (slow); the ffd8093 run gave 565 to 577 outputs and 0.323 ns. The per-port figures are in ``runs/top/timing_models.rst`` and
 the integration notes (Timing models).
 
 Notes that qualify a pass

@@ -2,7 +2,10 @@ import pya
 
 # LAYOUT
 # gds, layer_props, htree_shapes and image are set by klayout -rd. The merged GDS holds the tiles'
-# own layouts, so the picture shows their cells and SRAMs under the top's wiring.
+# own layouts, so the picture shows their cells and SRAMs under the top's wiring. A window
+# ("x1 y1 x2 y2" in um, -rd window) shows that part of the die alone, with the tree's wires at
+# their own width.
+window = globals().get("window", "")
 layout = pya.Layout()
 layout.read(gds)
 top = layout.top_cell()
@@ -11,7 +14,7 @@ top = layout.top_cell()
 # The tree's wires are drawn again on a layer of their own, widened so that they show at this
 # scale over the signal wiring.
 htree_layer = layout.layer(pya.LayerInfo(255, 0, "htree"))
-widen = 3.0                                             # um on each side
+widen = 0.0 if window else 3.0                          # um on each side
 count = 0
 with open(htree_shapes) as shapes:
     for line in shapes:
@@ -41,7 +44,11 @@ htree.dither_pattern = 0
 htree.name = "H-tree"
 view.insert_layer(view.end_layers(), htree)
 view.max_hier()
-view.zoom_fit()
+if window:
+    x1, y1, x2, y2 = (float(value) for value in window.split())
+    view.zoom_box(pya.DBox(x1, y1, x2, y2))
+else:
+    view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -76,9 +76,9 @@ and the search found no clear route for the second trunk net::
 The first net's Metal5 run passes over the next cell's output pin on every
 track that the pin can reach. A detour over other Metal5 tracks and a retry at
 the layers' own spacing did not clear it, because the run overlaps the pin's
-access vias. Release 1.1 therefore keeps the release 1.0 wiring (arms and
-taps drawn, root net, trunk and split left to the router), and the drawn
-root and trunk stay open.
+access vias. The release run of commit ffd8093 therefore kept the release 1.0
+wiring (arms and taps drawn, root net, trunk and split left to the router),
+and the drawn root and trunk stayed open until the folded trunk below.
 
 Two misses followed from other changes of the same trial. The top's hold
 buffers went over the 10% limit, because the 0.70 ns asked at the link outputs
@@ -135,7 +135,7 @@ the own clock checks on its sign-off outputs.
    :header-rows: 1
 
    * - Figure
-     - Release 1.1
+     - ffd8093 run
      - Folded trunk, third run
    * - global route overflow, Metal5 use
      - 0, 7.14%
@@ -183,7 +183,7 @@ What failed or went unchecked
       fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place8396/X 316.1 fF (at most 300)
 
   The net spans 560 um of the spine, is driven by a ``buf_1`` and carries
-  14 antenna diodes. In release 1.1 the router's via stack on the root pin
+  14 antenna diodes. In the ffd8093 run the router's via stack on the root pin
   made antenna repair take the design as detail-routed and make a single pass
   (GRT-0121, 2,967 diodes). With the drawn root net it works on the global
   routes in three rounds (3,070 diodes and 86 jumpers), after
@@ -341,7 +341,7 @@ release 1.1 tile.
    :header-rows: 1
 
    * - Figure
-     - Release 1.1
+     - ffd8093 run
      - Folded trunk, third run
      - Fourth trial
    * - global route overflow, Metal5 use
@@ -393,9 +393,18 @@ release 1.1 tile.
      - 1.92%
      - 1.94% (257 cells)
 
+.. image:: clock_root.png
+   :width: 600
+   :alt: Root of the clock at the spine center: root pin drop, folded trunk and split, drawn wires in red
+
+The picture (``make top-image`` on the release run's layout) shows the root
+region, 70 by 61 um, with the drawn clock wires in red at their own width.
+The release run of commit 7af2333 built the same top as this trial, figure for
+figure (``runs/signoff_1_1.rst``).
+
 The top's sign-off passed every check but ``record``
 (``excepted_endpoints: 1182, recorded as 1186``), which compares with the
-release 1.1 record; a release run records its own figures.
+record of the ffd8093 run; a release run records its own figures.
 
 What stays thin or unchecked
 ----------------------------
@@ -403,7 +412,7 @@ What stays thin or unchecked
 * The earliest flop is 0.012 ns above the 4.6 ns lower insertion bound at
   slow. The trunk's ``extraction_lag`` of 0.13 ns was set on the router's
   wiring of the trunk and was not set again for the drawn wiring.
-* Top setup at slow fell from +0.239 to +0.118 ns against release 1.1. The
+* Top setup at slow fell from +0.239 to +0.118 ns against the ffd8093 run. The
   paths were not traced; the first two runs of the folded trunk moved by
   0.08 ns between layouts that differ only in the split.
 * The scan shift, four-state, IR split, strict antenna and density checks and

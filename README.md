@@ -9,15 +9,16 @@ matcher, clock-stop aggregation and the APB3 register block on its own clock.
 
 <img src="runs/top/routed.png" width="360" alt="Routed top level: four tiles around the spine, with the H-tree in red">
 
-Release 1.1 is commit ffd8093, signed off at both levels. Its `make
+Release 1.1 is commit 7af2333, signed off at both levels. Its `make
 signoff`, from a clean checkout with an empty build folder and not moved,
-stopped or partly rerun, took 2 h 26 min (`runs/signoff_1_1.rst`). Both levels
+stopped or partly rerun, took 1 h 46 min (`runs/signoff_1_1.rst`). Both levels
 give SIGNOFF PASS there and in `signoff run --release`, every own check
 passes, and the hand-off views are written and read back at slow, typical and
 fast. `signoff/pending`, the project's only list of open items, is empty. An
-earlier run of commit 87fe2d1 built the same layouts and failed only the
-hand-off read-back on the timing models. Release 1.0 is commit 9ac81e7,
-signed off at both levels (`runs/signoff_1_0.rst`).
+earlier release run of commit ffd8093 passed as well but left the clock's root
+net, trunk and split to the router; commit 7af2333 draws them.
+Release 1.0 is commit 9ac81e7, signed off at both levels
+(`runs/signoff_1_0.rst`).
 `doc/release_notes.rst` gives what changed.
 
 ## Targets and results
@@ -35,24 +36,25 @@ own-checks` on the netlists and parasitics of those two runs.
 | Mutants caught, all and control | 85%, 70% | tile 28 and 19 of 30 and 20; top 27 and 19 | sign-off |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | sign-off |
 | Tile setup at slow, hold at fast | slack at least 0 | +0.223 ns, +0.029 ns | tile sign-off |
-| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.239 ns, +0.093 ns | top sign-off |
+| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.118 ns, +0.108 ns | top sign-off |
 | DRC, LVS, router violations, antennas | none | clean at both levels (tile as a signed-off block at the top) | sign-off |
 | Tile utilization | 52% | 52.7% routed (458,553 um2 of cells and four SRAMs) | tile sign-off |
 | Tile outline | at most 2,040,000 um2 | 1,449.6 x 1,406.16 um, 2,038,370 um2 | tile sign-off, goals |
 | Top outline | at most 9,900,000 um2 | 3,459.84 x 2,857.68 um, 9,887,116 um2 | top sign-off, goals |
-| Flat setup, func, slow | slack at least 0 | +0.191 ns | `make own-flat-timing` |
+| Flat setup, func, slow | slack at least 0 | +0.118 ns | `make own-flat-timing` |
 | Flat hold, func and shift, slow and fast | slack at least 0 | +0.029 ns (fast) | `make own-flat-timing` |
 | Slew, capacitance and fanout, flat, every corner and mode | within limits | 0 pins over | `make own-flat-timing` |
-| Link insertion window at fast, every link port passing | covers 2.193 to 2.550 ns | 1.879 to 2.602 ns (slow: 4.271 to 6.294 ns) | `make own-flat-timing` |
-| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.719 to 5.013 ns | `make own-clock-insertion` |
-| Skew across the flattened design, with derates | at most 0.8 ns | 0.472 ns slow, 0.204 ns fast | `make own-clock-insertion` |
-| Tap arrival spread | at most 60 ps | 2.2 ps slow, 1.5 ps fast | `make own-tap-spread` |
-| Hold buffers, share of cell area | under 10% | tile 3.59%, top 1.95%, flat 3.41% | `make own-hold-buffers` |
-| H-tree on Metal5 and TopMetal1, no other signal on TopMetal1 | every wire | pass | `make own-floorplan-targets` |
+| Link insertion window at fast, every link port passing | covers 2.193 to 2.550 ns | 1.844 to 2.575 ns (slow: 4.141 to 6.188 ns) | `make own-flat-timing` |
+| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.612 to 4.875 ns | `make own-clock-insertion` |
+| Skew across the flattened design, with derates | at most 0.8 ns | 0.440 ns slow, 0.198 ns fast | `make own-clock-insertion` |
+| Tap arrival spread | at most 60 ps | 0.1 ps slow, 0.1 ps fast | `make own-tap-spread` |
+| Hold buffers, share of cell area | under 10% | tile 3.59%, top 1.94%, flat 3.41% | `make own-hold-buffers` |
+| Clock from the root pin to the tile pins drawn on Metal5 and TopMetal1, no other signal on TopMetal1 | every wire | pass, 16 nets | `make own-floorplan-targets` |
+| Other Metal5 wires from the drawn clock wires | at least 0.48 um | 0.540 um | `make own-floorplan-targets` |
 | Metal density, merged GDS | no window over a maximum | none over; 12 figures under a minimum, left to the chip's fill | `make own-density` |
 | Antennas in the merged GDS, kit deck in its stricter form | no marker | none | `make own-antenna-strict` |
 | Scan shift through all 11 chains of the final netlists | every chain shifts | 17,986 flops pass | `make own-scan-shift` |
-| Static IR drop, fed at the strap ends and crossings | 1.5% each, 3% together | tile 0.05%, top 0.28%, together 0.32% | sign-off, `make own-ir-split` |
+| Static IR drop, fed at the strap ends and crossings | 1.5% each, 3% together | tile 0.05%, top 0.27%, together 0.31% | sign-off, `make own-ir-split` |
 
 The top's sign-off is fed at both ends of each TopMetal2 strap and the tile's
 where the top's straps cross its TopMetal1 stripes
@@ -124,8 +126,10 @@ the density check, a committed failing layout for the strict antenna deck,
 the top's hold at the scan inputs (0.2 ns more asked by the flow at the scan
 and APB inputs), the antenna ratio behind the tile's SRAM pins, and timing
 models given as late and early views, calibrated apart, that no port or tile
-pin reads better than flat timing by more than 5 ps. The release notes give
-the figures before and after.
+pin reads better than flat timing by more than 5 ps, and the clock drawn
+from the root pin to the tile pins under a rule of double width and spacing
+that the router is kept out of. The release notes give the figures before and
+after.
 
 Listed, not closed:
 
@@ -137,10 +141,13 @@ Listed, not closed:
   installed detailed router reads routed wires back wrongly (`DRT-1010`,
   `runs/top/eco_hold.rst`), so the ECO stage can only swap cells of the same
   outline;
-- release 1.1 (ffd8093) leaves the root net, the trunk and the split to the
-  router on Metal4 and Metal5; the flow after it draws them as well, with the
-  trunk folded into two rows (`runs/top/clock_wiring.rst`, fourth trial), and
-  no release run has yet been made of that flow;
+- the earliest flop's insertion at slow is 0.012 ns above the 4.6 ns bound,
+  since the trunk's allowance for extraction was set on the router's wiring
+  and not set again for the drawn trunk (`runs/top/clock_wiring.rst`);
+- the top's setup fell from +0.239 ns (run of ffd8093) to +0.118 ns with the
+  drawn trunk, and the paths were not traced;
+- a trunk about four delay cells longer could find no column for its
+  TopMetal1 drop at the fold's west end, beside a strap pair;
 - the rails under no strap keep their own via stacks to TopMetal1, since no
   Metal5 strap crosses them;
 - the two halves of the `VSS` strap cut over the root pin end 8.86 um and
