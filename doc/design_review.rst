@@ -319,7 +319,7 @@ unless it says otherwise.
        view for hold; pins carry max_transition and max_capacitance.
      - ``make handoff`` (read-back ``model_vs_flat.txt`` at slow, typical
        and fast)
-     - fixed: the models are given as late and early views, calibrated apart, and no port or tile pin reads better than flat timing by more than 5 ps at slow, typical or fast (fourth attempt, ``runs/top/timing_models.rst``); the top's sign-off still reads the tile's one build view a corner, up to 0.318 ns better than flat timing across the tile boundary
+     - fixed: the models are given as late and early views, calibrated apart, and no port or tile pin reads better than flat timing by more than 5 ps at slow, typical or fast (fourth attempt, ``runs/top/timing_models.rst``); the top's sign-off still reads the tile's one build view a corner, up to 0.314 ns better than flat timing across the tile boundary
    * - HR-3
      - The budgets in the hand-off sourced a script of the sign-off
        installation and read environment variables, and the top's SDC timed

@@ -10,7 +10,7 @@ These notes give what the chip, its clock block and the link blocks must
 provide, and what the hand-off views contain.
 
 Every figure below comes from the release 1.1 run, a clean ``make signoff``
-at commit ffd8093 (``runs/signoff_1_1.rst``), unless it says otherwise. The
+at commit 7af2333 (``runs/signoff_1_1.rst``), unless it says otherwise. The
 outline, pins, slacks, clock insertion and scan chains are those of the
 sign-off runs of both levels and of the project's own checks on them (under
 ``build/own``). The abstracts, the pin figures of the Liberty models, the SDC
@@ -21,11 +21,10 @@ current build.
 
 Release 1.1 changed the layouts (Release notes, Release 1.1). The figures of
 release 1.0 that remain are there for comparison and say so, as in the Power
-section. The figures under Timing models were first taken from
-``make handoff`` with the scripts of commit ffd8093 on the build of commit
-87fe2d1 (``runs/top/timing_models.rst``), whose tile and top layouts the
-release 1.1 run repeats. The release 1.1 run's own ``make handoff`` gave the same figures
-(``read_back/*/model_vs_flat.txt`` and ``tile_vs_flat.txt``).
+section. The figures under Timing models come from the release 1.1 run's own
+``make handoff`` (``read_back/*/model_vs_flat.txt`` and ``tile_vs_flat.txt``).
+Its hand-off scripts are those of commit ffd8093, first run on the build of
+commit 87fe2d1 (``runs/top/timing_models.rst``).
 
 Outline and pins
 ----------------
@@ -99,13 +98,13 @@ early view:
    * - ``link*`` inputs
      - 1.5 to 3.8
    * - ``clk``, ``pclk``
-     - 11.3, 74.5
+     - 9.4, 75.3
    * - ``apb_*`` inputs
-     - up to 107.9 (``apb_enable``)
+     - up to 121.2 (``apb_enable``)
    * - ``rst_n``, ``presetn``
-     - 169.3, 9.7
+     - 215.7, 9.9
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - 18.6, 19.1, up to 104.9
+     - 19.5, 20.0, up to 100.8
 
 The south-edge control pins carry the wire to their first buffer, so their
 loads are several times those of the link pins. Each pin's slew and load limits
@@ -208,26 +207,26 @@ pin, as the midpoint of early and late arrival in flat timing, is:
      - slow
      - fast
    * - insertion, every register
-     - 4.719 to 5.013 ns
-     - 1.993 to 2.123 ns
+     - 4.612 to 4.875 ns
+     - 1.967 to 2.091 ns
    * - mean insertion
-     - 4.888 ns
-     - 2.075 ns
+     - 4.770 ns
+     - 2.044 ns
    * - skew with 5% derate, trunk credit taken
-     - 0.472 ns
-     - 0.204 ns
+     - 0.440 ns
+     - 0.198 ns
    * - spread of the four tap arrivals
-     - 2.2 ps
-     - 1.5 ps
+     - 0.1 ps
+     - 0.1 ps
    * - clock tree path arcs of the top's model, rising edge, min and max
        (``make handoff`` of the release 1.1 run)
-     - 4.680, 4.974 ns
-     - 1.980, 2.110 ns
+     - 4.576, 4.839 ns
+     - 1.955, 2.079 ns
 
 The specification's window is 4.6 to 5.1 ns at slow. The link blocks are
 clocked from the same root and must have 5.1 ns of insertion at slow and our
-mean insertion scaled by the same ratio at other corners, which is 2.165 ns at
-fast (5.1 x 2.075 / 4.888). Flat timing takes the link blocks' clock at these
+mean insertion scaled by the same ratio at other corners, which is 2.186 ns at
+fast (5.1 x 2.044 / 4.770). Flat timing takes the link blocks' clock at these
 values with 5% on either side, and the hand-off ships it the same way, as a
 virtual clock ``link_clk`` in the functional SDC of each corner. The link ports
 are timed against it there, not against our own mean arrival.
@@ -244,19 +243,19 @@ are timed against it there, not against our own mean arrival.
      - 5.355
      - ``xbr_top/xbr_top_func_slow.sdc``
    * - fast
-     - 2.057
-     - 2.274
+     - 2.076
+     - 2.295
      - ``xbr_top/xbr_top_func_fast.sdc``
 
 The hand-off computes the fast figure from the two ``mean_insertion_ns`` files
 of flat timing and stops if it differs from the latency that the flat timing
 summary reports. No typical figure is given, because flat timing runs at slow
 and fast only. A link block whose clock lands later than that by more than
-the link output hold slack (1.254 ns at slow, 0.459 ns at fast), or earlier by
-more than the link input hold slack (0.788 ns, 0.272 ns), misses hold, and the
+the link output hold slack (1.142 ns at slow, 0.408 ns at fast), or earlier by
+more than the link input hold slack (0.911 ns, 0.324 ns), misses hold, and the
 link ports must then be timed again. Flat timing of the release 1.1 run also
 gives the range of link insertion over which every link port passes setup and
-hold (``link_window``): 4.271 to 6.294 ns at slow and 1.879 to 2.602 ns at
+hold (``link_window``): 4.141 to 6.188 ns at slow and 1.844 to 2.575 ns at
 fast.
 
 ``pclk`` enters on Metal2 in the north edge row and has its own tree, with
@@ -285,49 +284,49 @@ then shows each budget held on the routed top:
    * - link inputs
      - 3.5
      - 3.0, against the link blocks' clock
-     - 2.481 / 4.176
-     - 0.788 / 0.272
+     - 2.370 / 4.124
+     - 0.911 / 0.324
    * - link outputs
      - 3.5
      - 3.0, against the link blocks' clock
-     - 1.869 / 3.899
-     - 1.254 / 0.459
+     - 1.995 / 3.950
+     - 1.142 / 0.408
    * - tile to spine
      - 5.76, of which the tile takes 2.5
      -
-     - 0.191 / 5.209
-     - 0.908 / 0.327
+     - 0.222 / 5.142
+     - 0.898 / 0.329
    * - spine to tile
      - 5.76
      -
-     - 3.647 / 6.608
-     - 0.610 / 0.175
+     - 3.580 / 6.575
+     - 0.666 / 0.195
    * - test ports, ``func``
      - 5.76
      - 3.0
-     - 2.013 / 4.044
-     - 0.680 / 0.249
+     - 1.992 / 4.016
+     - 0.732 / 0.275
    * - test ports, ``shift``
      - 12.0
      - 10.0
-     - 26.503 / 28.534
-     - 0.680 / 0.249
+     - 26.482 / 28.506
+     - 0.732 / 0.275
    * - clock stop
      -
      - 3.8
-     - 2.797 / 3.851
-     - 1.095 / 0.361
+     - 2.440 / 3.699
+     - 1.184 / 0.417
    * - APB
      -
      - 11.0
-     - 6.157 / 7.750
-     - 0.654 / 0.217
+     - 6.112 / 7.737
+     - 0.652 / 0.219
 
 Every minimum delay is 0.0 ns. The figures are the interface table of the
 release 1.1 run's flat timing summaries (``flat_timing/*/summary.txt`` under
 the own checks' folder), mode ``func`` unless marked. Inside the tile the
 worst slack is +0.223 ns for setup at slow and +0.029 ns for hold at fast,
-inside the spine +0.337 ns and +0.093 ns.
+inside the spine +0.118 ns and +0.108 ns.
 
 Timing models
 -------------
@@ -346,7 +345,7 @@ setup and hold arcs, and these hold the block's data path and clock tree. We
 therefore add to each input's setup and hold values what the 5% derates cost
 its worst path in the session that writes the model, measured with the derates
 on and then off (``flow/handoff/model_margins.tcl``). At slow the top's inputs
-get 0.032 to 0.318 ns and the tile's 0.073 to 0.123 ns. An output whose latest
+get 0.038 to 0.335 ns and the tile's 0.078 to 0.152 ns. An output whose latest
 and earliest arrival differ gets a second clock-to-output arc that carries the
 earliest. OpenSTA times both arcs with the first one's delay, so the hand-off
 gives each corner as two libraries, ``xbr_top_CORNER_late.lib`` and
@@ -377,8 +376,8 @@ Calibration
 The margins above leave residuals that we could not trace to one cause in the
 sessions that write the models. Through the top's model most outputs read
 0.02 to 0.06 ns better for hold than flat timing and about as much worse for
-setup, and some APB and scan inputs up to 0.118 ns better for hold. The tile's
-build view reads up to 0.318 ns better for setup from the spine. Giving the
+setup, and some APB and scan inputs up to 0.131 ns better for hold. The tile's
+build view reads up to 0.314 ns better for setup from the spine. Giving the
 tile's clock pin the slew of the top's tap buffer when the views are written
 made that worse, so the views keep the ideal edge.
 
@@ -404,9 +403,8 @@ top's flow and sign-off read is not calibrated, since the calibration needs
 the finished top, and ``signoff run`` takes one Liberty file for each corner
 of a macro.
 
-``make handoff`` with the scripts of commit ffd8093 on the release 1.1 build
-gave the largest amount by which one port reads better through a model than
-flat, in ns, setup / hold:
+The release 1.1 run's ``make handoff`` gave the largest amount by which one
+port reads better through a model than flat, in ns, setup / hold:
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +417,7 @@ flat, in ns, setup / hold:
    * - link inputs
      - -0.002 / 0.004
      - -0.002 / 0.004
-     - -0.001 / 0.003
+     - -0.001 / 0.002
      - -0.001 / 0.002
    * - link outputs
      - -0.042 / 0.045
@@ -427,22 +425,22 @@ flat, in ns, setup / hold:
      - -0.026 / -0.005
      - -0.017 / -0.005
    * - clock stop
-     - -0.007 / 0.006
-     - -0.007 / -0.005
+     - -0.006 / 0.007
+     - -0.006 / 0.005
      - -0.005 / 0.004
      - -0.003 / 0.003
    * - APB inputs
-     - -0.005 / 0.118
+     - -0.005 / 0.131
      - -0.005 / 0.005
      - -0.003 / 0.005
      - -0.002 / 0.003
    * - APB outputs
      - -0.045 / 0.039
      - -0.045 / -0.005
-     - -0.026 / -0.005
-     - -0.017 / -0.005
+     - -0.029 / -0.005
+     - -0.018 / -0.005
    * - scan inputs
-     - -0.004 / 0.116
+     - -0.004 / 0.112
      - -0.004 / 0.005
      - -0.002 / 0.003
      - -0.002 / 0.003
@@ -457,31 +455,31 @@ flat, in ns, setup / hold:
      - 0.004 / 0.005
      - 0.005 / 0.005
    * - tile: link outputs
-     - 0.147 / -0.002
+     - 0.146 / -0.002
      - 0.001 / -0.002
-     - -0.001 / 0.005
+     - -0.002 / 0.005
      - -0.037 / -0.004
    * - tile: test pins
-     - 0.199 / 0.055
+     - 0.206 / 0.055
      - -0.005 / -0.005
-     - -0.005 / 0.003
+     - -0.005 / 0.004
      - -0.005 / -0.005
    * - tile: spine to tile
-     - 0.318 / 0.033
-     - -0.001 / 0.005
-     - 0.005 / 0.005
-     - 0.005 / 0.002
+     - 0.314 / 0.035
+     - 0.003 / 0.004
+     - -0.005 / 0.005
+     - 0.005 / 0.004
    * - tile: tile to spine
-     - 0.188 / -0.003
-     - 0.004 / -0.003
-     - 0.005 / 0.005
-     - -0.024 / -0.004
+     - 0.187 / -0.003
+     - -0.004 / -0.003
+     - 0.002 / 0.005
+     - -0.024 / -0.005
 
 Both models pass at every corner (``read_back/*/model_vs_flat.txt`` and
 ``tile_vs_flat.txt``). The first-pass column of the tile rows is the tile's
 build view, which the top's sign-off reads (its two views differ there by
 under 1 ps at one output), so the top's sign-off figures
-across the tile boundary can be up to 0.318 ns too good for setup and
+across the tile boundary can be up to 0.314 ns too good for setup and
 0.081 ns for hold, and the flat timing of the own checks is the figure that
 counts there.
 
@@ -491,7 +489,7 @@ Scan outputs
 The chip's constraints time the scan outputs in ``func`` as if chip logic took
 them on the link blocks' clock, with 0.0 ns of output delay. The flow asks the
 chain ends the link outputs' extra hold, and through the early view
-``scan_out`` hold is +0.274 ns at fast (flat +0.279 ns). Whether the chip
+``scan_out`` hold is +0.218 ns at fast (flat +0.223 ns). Whether the chip
 needs that, or times them in ``shift`` only, is the chip team's decision.
 
 Slew and load limits
@@ -502,7 +500,7 @@ the cell pins that it drives (2.507 ns at every corner for the kit's cells).
 Every output carries ``max_capacitance``, its driver's limit less the load
 that the model already gives the pin, and no more than the largest load of its
 delay tables. In the models of the release 1.1 run this is 0.185 to 2.398 pF
-for the top at slow, 0.30 pF for every link output and 2.27 to 2.31 pF for
+for the top at slow, 0.30 pF for every link output and 2.20 to 2.30 pF for
 ``clkstop``. The tile's outputs get 0.185 to 0.300 pF. The 24 APB inputs that
 reach no cell have no limit.
 
@@ -662,11 +660,11 @@ this budget.
      - 1.5%
    * - top
      - 0.121%
-     - 0.277%
+     - 0.270%
      - 1.5%
    * - both levels
      - 0.19%
-     - 0.32%
+     - 0.31%
      - 3%
 
 With the release 1.0 straps of 2.2 um fed at their ends, the sign-off's solver
@@ -681,8 +679,8 @@ bring every layer to its minimum. ``make own-density`` runs the kit's density
 rules on the merged top GDS and measures every window. In the release 1.1 run
 it found no window over a maximum on any layer, and Metal1 to Metal5 and
 TopMetal1 under their minimum (``density/summary.txt`` of the own checks).
-Metal5 needs the most (3.1 to 10.6% a window, 8.2% overall), then TopMetal1
-(9.7% overall) and Metal4 and Metal2 (14.5% and 15.0% overall). TopMetal2,
+Metal5 needs the most (3.1 to 10.6% a window, 8.4% overall), then TopMetal1
+(9.7% overall) and Metal2 and Metal4 (14.6% and 14.9% overall). TopMetal2,
 with the 10 um straps, is at 26.9% overall, over its 25% minimum. Activ is over
 the window minimum everywhere (29.8 to 35.0%) and 2.0% short of the overall
 35%.
@@ -702,11 +700,11 @@ abstract, whose obstructions cover the whole outline, and it goes into the
 TopMetal2 gaps over the block only after the clock route is drawn, keeping
 clear of it. The sign-off DRC of both levels did not check density.
 
-Our timing was closed without fill. The tile-to-spine paths have about 0.19 ns
-of setup slack at slow in the release 1.1 run and the link outputs the hold
-margin given under Clock, so fill over the spine and the port strips should
-stay near the minima, and the chip must time the block again with its fill
-extracted.
+Our timing was closed without fill. The paths inside the spine have about
+0.12 ns of setup slack at slow in the release 1.1 run, those from the tiles to
+the spine about 0.22 ns, and the link outputs the hold margin given under
+Clock, so fill over the spine and the port strips should stay near the minima,
+and the chip must time the block again with its fill extracted.
 
 Keep-outs and blockages
 -----------------------
@@ -783,7 +781,7 @@ tile pin takes the tile's areas.
      - 624 of 648
      - 333 of 333
    * - inputs with diode diffusion
-     - 5
+     - 0
      - 6
    * - outputs with diffusion
      - 589 of 589
@@ -813,21 +811,25 @@ leaf arrival is 0.13 ns short of the middle of the 4.6 to 5.1 ns window. It is
 rerun by ``make top-cts``, which starts the clock tree stage again whenever
 the script, the tile's views or the placed top change.
 
-In the release 1.1 layout the two arms and the four tap nets run on Metal5
-(horizontal) and TopMetal1 (vertical), as ``flow/top/htree_wires.tcl`` draws
-them after the last legalization, just before global routing.
-``flow/top/htree_release.tcl`` turns them into routed wires after detailed
-routing. Each tap net ends in a 3.12 um Metal4 stub into the tile's clock pin,
-which lies under the tile's obstruction. The root net, the trunk and the split
-stay with the router (``runs/top/clock_wiring.rst`` records a trial that drew
-them too).
+In the release 1.1 layout every clock net from the root pin to the tile pins
+runs on Metal5 (horizontal) and TopMetal1 (vertical): the root net, a single
+TopMetal1 drop from the middle of the root pin to the root buffer; the trunk,
+folded into the two rows north of the arm drivers; the split; the two arms and
+the four tap nets. ``flow/top/htree_wires.tcl`` draws them after the last
+legalization, just before global routing, at the clock rule of the
+specification (Clocks, Clock wiring): Metal5 0.40 um wide and 0.48 um from any
+other signal. Routing obstructions border every drawn Metal5 shape until
+detailed routing has ended, and ``flow/top/htree_release.tcl`` then turns the
+nets into routed wires. Each tap net ends in a Metal4 stub into the tile's
+clock pin, which lies under the tile's obstruction. The trials that led here
+are in ``runs/top/clock_wiring.rst``.
 
 Not checked
 -----------
 
 * No crosstalk or noise analysis was run at either level.
 * The top's sign-off times the tiles through the tile's build view, which
-  reads up to 0.318 ns better than flat timing across the tile boundary
+  reads up to 0.314 ns better than flat timing across the tile boundary
   (Timing models). Flat timing is the only figure with the derates on both
   levels.
 * The SRAM's fast view is characterized at -55 C and the cells' at -40 C, so

@@ -142,8 +142,12 @@ Figures
 
 The tile lost 0.077 ns of setup and 0.015 ns of hold against the trial of its
 tie change alone, with the SRAM LEF copy; the path was not traced. It gained
-791 tie cells. The top lost 0.121 ns of setup with the drawn trunk; those
-paths were not traced either. The earliest flop's insertion at slow is
+791 tie cells. The top lost 0.121 ns of setup with the drawn trunk. In the
+ffd8093 run its worst paths ran from tile 3 into the matcher; now the worst
+runs inside the spine, from ``_15133_`` to ``_15137_`` through 7.5 ns of
+matcher logic, launched by one leaf of the spine's tree at 5.086 ns and
+captured by another at 4.475 ns (0.366 ns of it given back as reconvergence
+pessimism). Why the spine's tree came out so was not traced. The earliest flop's insertion at slow is
 0.012 ns above the 4.6 ns bound.
 
 Own checks

@@ -135,8 +135,8 @@ Listed, not closed:
 
 - the top's sign-off times the tiles through one tile view a corner, since
   `signoff run` takes one Liberty file for each corner of a macro, and that
-  view reads up to 0.318 ns better than flat timing across the tile boundary
-  (`runs/top/timing_models.rst`); flat timing is the figure that counts there;
+  view reads up to 0.314 ns better than flat timing across the tile boundary
+  (Integration notes, Timing models); flat timing is the figure that counts there;
 - no change that needs routing can be made on a routed top, since the
   installed detailed router reads routed wires back wrongly (`DRT-1010`,
   `runs/top/eco_hold.rst`), so the ECO stage can only swap cells of the same
@@ -145,7 +145,9 @@ Listed, not closed:
   since the trunk's allowance for extraction was set on the router's wiring
   and not set again for the drawn trunk (`runs/top/clock_wiring.rst`);
 - the top's setup fell from +0.239 ns (run of ffd8093) to +0.118 ns with the
-  drawn trunk, and the paths were not traced;
+  drawn trunk: the worst path now runs inside the spine, between two leaves of
+  the spine's tree that reach their flops 0.61 ns apart at slow, and why the
+  tree came out so was not traced;
 - a trunk about four delay cells longer could find no column for its
   TopMetal1 drop at the fold's west end, beside a strap pair;
 - the rails under no strap keep their own via stacks to TopMetal1, since no
