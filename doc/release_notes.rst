@@ -186,9 +186,9 @@ The tile lost setup, from +0.393 to +0.223 ns. Its first release run had
 +0.300 ns, and the 0.077 ns that came with the SRAM LEF copy were not traced
 to a path. The top lost setup with the drawn trunk, from +0.239 ns in the run
 of commit ffd8093 to +0.118 ns. Its worst path now runs inside the spine
-(``_15133_`` to ``_15137_``, 7.5 ns of matcher logic), launched at 5.086 ns
-and captured at 4.475 ns by another leaf of the spine's tree; why the tree
-came out so was not traced. The
+(``_15133_`` to ``_15137_``, through the matcher). The register drove three
+rebuffers in the ffd8093 layout and now drives its 14 loads and 200.7 fF
+itself; why the flow's timing repair left it so was not traced. The
 earliest flop's insertion at slow is 0.012 ns above the 4.6 ns bound.
 ``signoff/pending`` is empty. Release 1.1 is commit 7af2333. The release run
 of commit ffd8093 passed as well, with the root net, trunk and split left to

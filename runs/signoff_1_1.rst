@@ -144,10 +144,37 @@ The tile lost 0.077 ns of setup and 0.015 ns of hold against the trial of its
 tie change alone, with the SRAM LEF copy; the path was not traced. It gained
 791 tie cells. The top lost 0.121 ns of setup with the drawn trunk. In the
 ffd8093 run its worst paths ran from tile 3 into the matcher; now the worst
-runs inside the spine, from ``_15133_`` to ``_15137_`` through 7.5 ns of
-matcher logic, launched by one leaf of the spine's tree at 5.086 ns and
-captured by another at 4.475 ns (0.366 ns of it given back as reconvergence
-pessimism). Why the spine's tree came out so was not traced. The earliest flop's insertion at slow is
+runs inside the spine, from ``_15133_`` to ``_15137_`` through the matcher.
+We timed that path on both layouts with the sign-off netlists, SPEF and the
+flow's functional SDC, at slow, in a session outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``_15133_`` to ``_15137_``
+     - ffd8093 run
+     - Release 1.1 (7af2333)
+   * - launch clock at ``_15133_/CLK``
+     - 5.261 ns
+     - 5.086 ns
+   * - clock to output, ``_15133_/Q``
+     - 0.467 ns
+     - 0.845 ns (14 loads, 200.7 fF)
+   * - data arrival
+     - 12.278 ns
+     - 12.622 ns
+   * - capture clock at ``_15137_/CLK``
+     - 13.105 ns
+     - 12.985 ns
+   * - slack
+     - +0.594 ns
+     - +0.118 ns
+
+In the ffd8093 layout the register's net ``u_matcher.in_current_out[0]``
+joined three rebuffers and one gate. Now it joins five gates, a flop, a ``buf_2``
+and seven antenna diodes directly. The flow's timing repair runs after the tree,
+whose trunk the drawn wiring changed, so it made other choices here; why it
+left this net unbuffered was not traced. The earliest flop's insertion at slow is
 0.012 ns above the 4.6 ns bound.
 
 Own checks

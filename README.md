@@ -145,9 +145,11 @@ Listed, not closed:
   since the trunk's allowance for extraction was set on the router's wiring
   and not set again for the drawn trunk (`runs/top/clock_wiring.rst`);
 - the top's setup fell from +0.239 ns (run of ffd8093) to +0.118 ns with the
-  drawn trunk: the worst path now runs inside the spine, between two leaves of
-  the spine's tree that reach their flops 0.61 ns apart at slow, and why the
-  tree came out so was not traced;
+  drawn trunk: the worst path now runs inside the spine, from a register that
+  drove three rebuffers in the ffd8093 layout and now drives its 14 loads
+  itself, so its clock-to-output rose from 0.467 to 0.845 ns
+  (`runs/signoff_1_1.rst`); why the flow's timing repair chose so was not
+  traced;
 - a trunk about four delay cells longer could find no column for its
   TopMetal1 drop at the fold's west end, beside a strap pair;
 - the rails under no strap keep their own via stacks to TopMetal1, since no
