@@ -326,6 +326,12 @@ address bits [1:0] are ignored.
      - RO
      - 0x000000FF
      - [7:0] present value of ``clkstop``
+   * - 0x018
+     - ``CLKSTOP_SEEN``
+     - RW, write 1 clears
+     - 0
+     - [7:0] for each device, set when its clock has been stopped since the
+       bit was last cleared (added in release 1.2)
    * - 0x100 + 4p
      - ``RX_OVERRUN[p]``
      - RO, write clears
@@ -351,6 +357,15 @@ address bits [1:0] are ignored.
 
 The ``STATUS`` reset value is read only through the APB reset; during a core
 reset every access fails, as below.
+
+``CLKSTOP_SEEN`` keeps a history of ``clkstop``, because an access samples
+``STATUS`` only once in its 14 to 19 ``clk`` cycles. Bit d is set by every
+``clk`` edge that drives ``clkstop[d]`` high, or keeps it high, because the
+conditions of Clock stop hold. The high level that ``clkstop`` takes from a
+core reset, and keeps until the first edge after the reset, sets no bit. A bit
+stays set until a write of 1 to it clears it. A write of 0 leaves a bit as it
+is. When a clearing write and a setting edge meet in one cycle, the bit stays
+set. A core reset clears every bit. The register is part of release 1.2.
 
 An access gets PSLVERR, and has no effect, when:
 
@@ -386,6 +401,8 @@ Concurrent events
   same cycle.
 * Counter increment against a clearing write: the write clears the counter;
   an event in the same cycle may or may not be counted.
+* Clock stop against a clearing write of ``CLKSTOP_SEEN``: a bit that the
+  same edge sets stays set, so no stop is lost.
 * Core reset against a transfer in flight: see Resets.
 
 Resets
