@@ -24,24 +24,33 @@ test:
 ci: test
 
 # SIGN-OFF
-# Every level from a clean build folder to GDS, then the sign-off command at each level and the
-# project's own checks. Each step runs even when an earlier one failed, and the target fails at
-# the end if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the two runs. The hand-off views come last.
+# Every level from a clean build folder to GDS, the ECO top included, then the sign-off command at
+# each level and the project's own checks. Each step runs even when an earlier one failed, and the
+# target fails at the end if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs. The hand-off views come last.
 SIGNOFF_FLAGS ?=
 
-# The tile's sign-off run goes beside the top's flow, which reads only the tile's views.
+# The tile's sign-off run goes beside the top's flow, which reads only the tile's views. The ECO
+# stage works on the release top once its flow has ended, beside the top's sign-off, and the ECO
+# top's sign-off beside the release's own checks and hand-off.
 signoff:
 	status=0; \
 	$(MAKE) tile-views || status=1; \
 	mkdir -p $(BUILD); \
 	signoff run signoff/xbr_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) top-all || status=1; \
+	$(MAKE) eco1-all > $(BUILD)/eco1_flow.log 2>&1 & eco=$$!; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/signoff_tile.log; \
 	signoff run signoff/xbr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$eco || { status=1; tail -n 20 $(BUILD)/eco1_flow.log; }; \
+	$(MAKE) eco1-signoff > $(BUILD)/signoff_eco1.log 2>&1 & eco_signoff=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	wait $$eco_signoff || status=1; \
+	cat $(BUILD)/signoff_eco1.log; \
+	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) eco1-handoff || status=1; \
 	exit $$status
 
 clean:

@@ -402,3 +402,82 @@ unless it says otherwise.
        SRAM LEF whose gate areas allow for the macro's own metal.
      - ``make own-antenna-strict``; ``runs/tile/15_sram_antenna.rst``
      - fixed: 0 markers
+
+Review of ECO 1 (release 1.2)
+-----------------------------
+
+ECO 1 adds ``CLKSTOP_SEEN`` to the routed release 1.1 top (Specification,
+ECO 1). The plan of the change was read against the frozen register block and
+clock-stop aggregator, the interface note and the flow scripts and records of
+the routed top, with faults sought in operation, at resets and mode changes
+and against the budgets. The function held: no bit is set after a core reset,
+since the request is 0 then, and reads, PSLVERR, a set and a clear in one
+cycle, the clock crossing and the 3.8 ns clock-stop output path were worked
+through without a fault. Each status names the trial of the ECO stage on the
+release 1.1 build (``runs/top/eco1.rst``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - EC-1
+     - Routing again a top whose 16 drawn clock nets were turned into
+       ordinary wires and whose keep-outs were removed: the root net's wires on
+       the TopMetal1 pin stop the router (``DRT-0415``), or signals come within
+       0.22 um of the arms as in release 1.0, and new nets have no guides.
+     - high
+     - The drawn nets are made special again with their keep-outs recreated,
+       an incremental global route started ahead of the change gives the new
+       and rewired nets their guides, then detailed routing and the release
+       step. The cause of ``DRT-1010`` was found first: only a database whose
+       wires an extraction rewrote is read back wrongly, so the touched nets
+       alone are routed.
+     - ECO routing log; ``make own-floorplan-targets`` on the ECO top
+     - STATUS_EC1
+   * - EC-2
+     - ``u_apb_regs`` and ``u_credit_aggregator`` were taken to be about 2 mm
+       apart, so 17 new nets would be long, a tap on the ``clkstop`` D net
+       would load the clock-stop path, and a cells-added goal from the gate
+       count would fail.
+     - medium
+     - The flops and their set and clear gates stand beside the ``clkstop``
+       registers, each request is tapped through one buffer, and every signal
+       between the two groups has a repeater at its source. The cells-added
+       goal comes from the trial placement.
+     - ECO sign-off (electrical, goals); clock-stop latency in the testbench
+     - STATUS_EC2
+   * - EC-3
+     - Release 1.1's earliest flop is 0.012 ns above the 4.6 ns insertion
+       bound, and a new leaf buffer driven ahead of a group's balance buffer
+       would land its flops near 4.46 to 4.52 ns.
+     - medium
+     - The new flops hang on a new leaf buffer driven from the output of the
+       balance buffer of the nearest ``clkstop`` register's group, with 8
+       loads, and the stage checks their insertion before routing.
+     - ``flow/eco1/edit.tcl``; ``make own-clock-insertion`` on the ECO top
+     - STATUS_EC3
+   * - EC-4
+     - Stitching the new flops at the port buffer leaves the 0.70 ns of
+       chain-end hold delay ahead of them, and ``scan_out`` is then driven with
+       none; release 1.0 missed there by 0.071 ns with half that delay.
+     - medium
+     - The flops join chain 8 at its last flop's output, ahead of the delay
+       cells, and the chip constraints are read back on the ECO top.
+     - flat hold at fast with the chip's link clock; scan shift simulation
+       through the lengthened chain
+     - STATUS_EC4
+   * - EC-5
+     - A clearing write in flight when ``presetn`` falls may take effect
+       (Interface, Resets), while the plan said that an APB reset alone never
+       changes the register, so a testbench check of "kept" fails a correct
+       design.
+     - low
+     - The interface note says that such a clear may or may not take effect.
+     - testbench: ``presetn`` in each cycle of a clearing write
+     - STATUS_EC5

@@ -860,6 +860,68 @@ of release 1.0 and of the closing sign-off run (``runs/signoff_1_0.rst``):
      - 2,857.68
      - 9.887
 
+ECO 1: clock-stop history (release 1.2)
+---------------------------------------
+
+Release 1.1 is frozen: its RTL, testbench, model and flow scripts stay as they
+are, so that ``make`` rebuilds its routed top. ECO 1 adds the register
+``CLKSTOP_SEEN`` (Interface of xbr_top, Registers) as a change made on that
+routed top, the way a chip team changes a block after its release.
+
+``STATUS`` gives only the present value of ``clkstop``, and an access samples
+it once in its 14 to 19 ``clk`` cycles, so a stop of a few cycles is seen only
+by chance. ``CLKSTOP_SEEN`` holds one bit a device. Bit d is set by the
+request of device d, which is the next value of the ``clkstop[d]`` register in
+``xbr_credit_aggregator``, and not by the register's output, which is high from
+a core reset. A write of 1 clears a bit, and a request in the same cycle wins.
+The bits are reset by the core reset only. 0x018 leaves the list of addresses
+that get PSLVERR.
+
+The change is kept in ``eco/``:
+
+* ``rtl.patch`` adds the request output to ``xbr_credit_aggregator``, the
+  register, its decode and read path to ``xbr_apb_regs``, and the wiring in
+  ``xbr_top``. ``tb.patch`` and ``model.patch`` add the register to the
+  testbench and the reference model. ``make eco1-src`` applies them to a copy
+  in the build folder, and ``make eco1-synth`` synthesizes the copy. That
+  netlist is only the equivalence reference: the layout keeps the release's
+  netlist and gains the new logic by script.
+* ``flow/eco1/edit.tcl`` works on the routed release top. It finds every object
+  by query, adds the cells, legalizes them with every release cell locked, and
+  prepares the routing (below).
+* ``signoff/xbr_top_eco1.toml`` signs the ECO top off under the top's limits,
+  with the patched RTL and testbench and a ``[frozen]`` table against the
+  release's routed top.
+
+The new logic is placed where its signals are. The eight history flops and
+their set and clear gates stand at the middle of the eight ``clkstop``
+registers, and each request is tapped at its register's D pin through one
+buffer. The ``clkstop`` register resets to 1, and synthesis maps it onto a flop
+that resets to 0 with inverted data, so the tapped D net carries the inverted
+request. The next state is then ``nand(request_n, nand(seen, clear_n))``. The
+decode of 0x018, the clear enables and the read path stand at the middle of
+the read data registers, about 170 um north in the release layout (not the
+2 mm that the plan assumed), and every signal between the two groups has one
+repeater at its source. The error register's D is forced low and the history
+is ORed into the read data for an access to 0x018, where the release logic
+gives PSLVERR and 0.
+
+The flops take their clock from a new leaf buffer on the output of the balance
+buffer of the nearest ``clkstop`` register's group, so that they arrive with
+that group. Reset and scan enable come from that register's nets, each through
+one new buffer. The flops join chain 8, whose last flop lies nearest, at that
+flop's output and ahead of the delay cells that hold the chain end at
+``scan_out[8]``. The chain's two long runs of about 1.6 mm get repeaters at
+most 600 um apart.
+
+The drawn clock nets are held as special nets again with their keep-out
+obstructions, the touched nets lose their wires, and an incremental global
+route started ahead of the change gives them guides. The release flow's own
+detailed route, antenna repair, release step and fill then finish the top.
+Every other routed wire stays as it was, because the router reads a routed
+database back correctly as long as no extraction ran in the session that
+wrote it (runs/top/eco1.rst).
+
 Verification
 ------------
 

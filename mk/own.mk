@@ -19,6 +19,8 @@ OWN_TOP_SDC_func ?= flow/sdc/xbr_top_func.sdc
 OWN_TOP_SDC_shift ?= flow/sdc/xbr_top_shift.sdc
 
 OWN_LIMITS ?= signoff/xbr_top.limits.toml signoff/xbr_tile.limits.toml
+OWN_DESIGN ?= designs/xbr_top.json
+OWN_TOP_NAME ?= xbr_top
 
 # LIBRARIES
 OWN_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -113,7 +115,7 @@ own-floorplan-targets:
 	OWN_TOP_DB=$(OWN_TOP_DB) $(OWN_OPENROAD) signoff/own/floorplan_targets.tcl
 
 own-ir-split:
-	python3 signoff/own/ir_split.py --tile $(OWN_TILE_REPORT) --top $(OWN_TOP_REPORT)
+	python3 signoff/own/ir_split.py --tile $(OWN_TILE_REPORT) --top $(OWN_TOP_REPORT) --top-name $(OWN_TOP_NAME)
 
 # The merged GDS holds the tiles' layouts, so this also covers the nets inside each tile.
 own-antenna-strict:
@@ -126,7 +128,7 @@ own-density:
 
 # SIMULATION
 own-four-state:
-	python3 signoff/own/four_state.py --design designs/xbr_top.json --out $(OWN_OUT)/four_state
+	python3 signoff/own/four_state.py --design $(OWN_DESIGN) --out $(OWN_OUT)/four_state
 
 own-scan-shift:
 	python3 signoff/own/scan_shift.py --netlist $(OWN_TILE_NETLIST) --netlist $(OWN_TOP_NETLIST) --top xbr_top \

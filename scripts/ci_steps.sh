@@ -49,6 +49,10 @@ step handoff_check_cases make handoff-cases
 step function_top signoff_step "$BUILD/ci/function_top.log" run signoff/xbr_top.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$BUILD/ci/function_top"
 step function_tile signoff_step "$BUILD/ci/function_tile.log" run signoff/xbr_tile.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$BUILD/ci/function_tile"
 
+# ECO 1 ON THE PATCHED COPY
+step eco1_source make eco1-src
+step function_eco1 signoff_step "$BUILD/ci/function_eco1.log" run signoff/xbr_top_eco1.toml --only lock,design,bench -j "$JOBS" --out "$BUILD/ci/function_eco1"
+
 # TILE THROUGH GLOBAL PLACEMENT
 step tile_place make tile-place
 step tile_floorplan_check make tile-check

@@ -8,13 +8,23 @@ odb = "build/eco1/final.odb"
 gds = "build/eco1/final.gds"
 
 # FROZEN LAYOUT
-# The release flow's routed top, before the change.
+# The release flow's routed top, before the change. Ports, pins, pin order, outline and placement
+# are kept. Logic and netlist change with the function, the clock tree gains the leaf buffer and
+# flops of the new register, and the routing layers change where the touched nets are routed again
+# (runs/top/eco1.rst).
 [frozen]
 start = "build/top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional change adds registers, gates and buffers, so logic, netlist and clock tree sinks change, and the whole top is routed again"
+reason = "a functional change: logic, netlist and clock tree sinks change with the new register, and its nets are routed on every layer"
 
 # ECO GOALS
+# Cells added: the trial of the stage on the release 1.1 build added 81 (runs/top/eco1.rst). Nets
+# routed again: 124 nets lost their wires in that trial and the router rewrote 157, since it also
+# moves neighbouring wires, so the bound is twice the touched nets.
+[[goal]]
+figure = "cells_added"
+max = 81
+
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -22,3 +32,7 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 248

@@ -188,3 +188,35 @@ def test_missing_input_fails(tmp_path):
     status, text = run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(HANDOFF / "read_back.tcl")],
                        {"HANDOFF_CORNER": "slow", "HANDOFF_OUT": str(tmp_path), "HANDOFF_LEFS": "none.lef"})
     assert status != 0 and "missing input" in text, text
+
+
+# The ECO top's abstract must keep the release's pins. One pin rectangle moved by 0.1 um, one pin
+# dropped and an order change each fail; the same file passes.
+def test_pin_comparison_fails_on_changed_pins(tmp_path):
+    reference = CASES / "xbr_top.lef"
+    text = reference.read_text()
+    status, output = run(["python3", str(HANDOFF / "compare_pins.py"), "--reference", str(reference), "--lef", str(reference)])
+    assert status == 0, output
+    assert "PASS pins: " in output
+
+    moved = tmp_path / "moved.lef"
+    moved.write_text(text.replace("RECT  0 40.1 1.2 40.3 ;", "RECT  0 40.2 1.2 40.4 ;", 1))
+    status, output = run(["python3", str(HANDOFF / "compare_pins.py"), "--reference", str(reference), "--lef", str(moved)])
+    assert status == 1, output
+    assert "FAIL pins: 1 pins changed: link0_rx_valid" in output
+
+    start = text.index("  PIN link0_tx_valid")
+    end = text.index("END link0_tx_valid") + len("END link0_tx_valid\n")
+    dropped = tmp_path / "dropped.lef"
+    dropped.write_text(text[:start] + text[end:])
+    status, output = run(["python3", str(HANDOFF / "compare_pins.py"), "--reference", str(reference), "--lef", str(dropped)])
+    assert status == 1, output
+    assert "FAIL pins: 1 pins missing: link0_tx_valid" in output
+
+    reordered = tmp_path / "reordered.lef"
+    rest = text[:start] + text[end:]
+    after = rest.index("END link0_ready\n") + len("END link0_ready\n")
+    reordered.write_text(rest[:after] + text[start:end] + rest[after:])
+    status, output = run(["python3", str(HANDOFF / "compare_pins.py"), "--reference", str(reference), "--lef", str(reordered)])
+    assert status == 1, output
+    assert "FAIL pins: the pins come in another order" in output

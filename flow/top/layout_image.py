@@ -4,8 +4,10 @@ import pya
 # gds, layer_props, htree_shapes and image are set by klayout -rd. The merged GDS holds the tiles'
 # own layouts, so the picture shows their cells and SRAMs under the top's wiring. A window
 # ("x1 y1 x2 y2" in um, -rd window) shows that part of the die alone, with the tree's wires at
-# their own width.
+# their own width. The shapes file may hold other rectangles to mark, such as the cells of an ECO
+# (-rd label).
 window = globals().get("window", "")
+label = globals().get("label", "H-tree")
 layout = pya.Layout()
 layout.read(gds)
 top = layout.top_cell()
@@ -23,7 +25,7 @@ with open(htree_shapes) as shapes:
         top.shapes(htree_layer).insert(box)
         count += 1
 if count == 0:
-    raise SystemExit("layout image: no H-tree shape to draw")
+    raise SystemExit(f"layout image: no {label} shape to draw")
 
 # PICTURE
 # TopMetal2 straps cover the whole die, so they are hidden.
@@ -41,7 +43,7 @@ htree.source = "255/0"
 htree.fill_color = 0xff0000
 htree.frame_color = 0xff0000
 htree.dither_pattern = 0
-htree.name = "H-tree"
+htree.name = label
 view.insert_layer(view.end_layers(), htree)
 view.max_hier()
 if window:
@@ -53,4 +55,4 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.save_image(image, 1600, 1400)
-print(f"layout image: {image}, {count} H-tree rectangles")
+print(f"layout image: {image}, {count} {label} rectangles")

@@ -26,11 +26,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, help="report.json of the tile's sign-off run")
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
+    parser.add_argument("--top-name", default="xbr_top", help="name of the top's sign-off configuration")
     args = parser.parse_args()
 
     # Each level's own 1.5% is held by its sign-off run. The figure is the worst rail of a level, so
     # the sum of the two bounds the drop of every rail.
-    drops = {"xbr_tile": drop(args.tile, "xbr_tile"), "xbr_top": drop(args.top, "xbr_top")}
+    drops = {"xbr_tile": drop(args.tile, "xbr_tile"), "xbr_top": drop(args.top, args.top_name)}
     for level, value in drops.items():
         print(f"ir drop {level}: {value:.2f}%")
     total = sum(drops.values())
