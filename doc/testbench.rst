@@ -565,3 +565,73 @@ Not covered
 * The 16-bit saturation of the event counters, which needs more events than a
   short run makes.
 * Other values of ``ROUTE_DEPTH`` than the one in the package.
+
+ECO 1: CLKSTOP_SEEN
+-------------------
+
+Release 1.2 adds ``CLKSTOP_SEEN`` (Specification, ECO 1). The bench of
+release 1.1 stays in ``tb/``, and ``eco/tb.patch`` gives the patched bench
+that ``signoff/xbr_top_eco1.toml`` runs on the patched RTL. It was written
+from the interface note alone, by an engineer other than the author of the
+RTL change.
+
+The patched bench keeps its own model of the register. It samples ``clkstop``
+every ``clk`` cycle and sets the expected bit at every high sample, except the
+level held from a core reset: a bit counts only once ``clkstop`` has been seen
+low after the reset. Every access to 0x018 is checked against the model, with
+the outcome left free only where the note leaves it free: a stop of a cleared
+bit during the clearing write, and a write cut by ``presetn``. 0x018 leaves
+the PSLVERR list and 0x01C stays in it.
+
+The sign-off allows twelve runs, and the list already had twelve, so the new
+tests follow existing tests in four runs, each of which still runs its old
+test first with its old seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New test
+     - What it checks
+   * - ``+test=apb,seen_access``
+     - ``seen_access``
+     - 0x018 with address bits [1:0] ignored and 0x01C with PSLVERR; stops on
+       every device set every bit; a write of 0 or of bits [31:8] changes
+       nothing, and bits [31:8] read 0; eight rounds of random stops and
+       write-1 clears of some bits; a clear while one device's stop is held
+       leaves its bit set, and the bit clears once the stop has ended
+   * - ``+test=clkstop,regions,seen_traffic,seen_pulse``
+     - ``seen_traffic``, ``seen_pulse``
+     - bits set by the egress and the ingress terms in the clock-stop run,
+       read and cleared after each phase; a stop of one cycle between two
+       reads, which ``STATUS`` misses and ``CLKSTOP_SEEN`` shows
+   * - ``+test=reset_core,seen_reset_core``
+     - ``seen_reset_core``
+     - nine core resets in mid-traffic, some during a clearing write and some
+       with an access during the reset; the first access in ``pclk`` cycle 0
+       to 8 after ``rst_n`` rises reads 0 or gets PSLVERR, and a read 40 cycles
+       later still reads 0
+   * - ``+test=reset_apb,seen_reset_apb``
+     - ``seen_reset_apb``
+     - ``presetn`` falls in each ``pclk`` cycle of a clearing write, twice;
+       a completed write has cleared its bits and a cut write all of them or
+       none; every other bit and register is kept; the first access starts in
+       the first ``pclk`` cycle after ``presetn`` rises
+
+``eco/model.patch`` adds the register to the reference model, whose seven new
+tests cover it (a set meeting a clear among them).
+
+Weaknesses of the patched bench, as written:
+
+* A set that meets a clear is judged by its result only: the bit must stay
+  set under a held stop. A design in which the clear wins and the bit is set
+  again at the next edge gives the same result at the ports and would pass.
+* A cut write must clear all of its bits or none. That is our reading of "may
+  or may not take effect".
+* The bench opens the window of an access at the ``pclk`` edge that samples
+  its setup phase, which assumes that the APB slave registers its inputs.
+* The sign-off's draw of mutants put none in the new register or its set and
+  clear logic. Two further draws with other seeds (``--seed 2`` and
+  ``--seed 3``) put some in the request and the write decode, and every one
+  of those was caught. The seed 2 draw caught 24 of 30 in all, under the bar,
+  and its survivors lie in tile, matcher and register read logic.

@@ -58,12 +58,12 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3",
-      "+test=apb +seed=1",
-      "+test=clkstop,regions +seed=1",
+      "+test=apb,seen_access +seed=1",
+      "+test=clkstop,regions,seen_traffic,seen_pulse +seed=1",
       "+test=overrun,fill +seed=1",
       "+test=reset_core +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_apb +seed=1",
+      "+test=reset_core,seen_reset_core +seed=2",
+      "+test=reset_apb,seen_reset_apb +seed=1",
       "+test=reset_both +seed=1"
     ]
   },

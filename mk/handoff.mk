@@ -174,11 +174,12 @@ handoff-flat:
 
 # READ-BACK
 # The top's abstract and timing model in a chip of our own at each corner, and both layouts. The
-# ports that the top's sign-off configuration allows to be unread or constant have no arcs. Both
+# ports that the top's sign-off configurations allow to be unread or constant (the part that the
+# release and the ECO share) have no arcs. Both
 # levels flat under the chip's constraints are the reference for the top's model at the chip's
 # ports and for the tile's model at the tile pins in place. The link blocks' clock comes from the
 # functional SDC of the corner, and at typ, which has none, from the flat reference itself.
-HANDOFF_UNTIMED = $(shell python3 -c "import tomllib; config = tomllib.load(open('signoff/xbr_top.toml', 'rb')); \
+HANDOFF_UNTIMED = $(shell python3 -c "import tomllib; config = tomllib.load(open('signoff/xbr_top.common.toml', 'rb')); \
 	print(' '.join(name for allow in config.get('allow', []) if allow['what'] in ('unread_input', 'constant_output') \
 	for name in allow['names']))")
 HANDOFF_LINK_SDC_slow = $(HANDOFF)/xbr_top/xbr_top_func_slow.sdc

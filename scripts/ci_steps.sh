@@ -51,6 +51,7 @@ step function_tile signoff_step "$BUILD/ci/function_tile.log" run signoff/xbr_ti
 
 # ECO 1 ON THE PATCHED COPY
 step eco1_source make eco1-src
+step eco1_model_tests python3 -m pytest -q -p no:cacheprovider "$BUILD/eco1/src/model"
 step function_eco1 signoff_step "$BUILD/ci/function_eco1.log" run signoff/xbr_top_eco1.toml --only lock,design,bench -j "$JOBS" --out "$BUILD/ci/function_eco1"
 
 # TILE THROUGH GLOBAL PLACEMENT
