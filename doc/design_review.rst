@@ -413,8 +413,9 @@ the routed top, with faults sought in operation, at resets and mode changes
 and against the budgets. The function held: no bit is set after a core reset,
 since the request is 0 then, and reads, PSLVERR, a set and a clear in one
 cycle, the clock crossing and the 3.8 ns clock-stop output path were worked
-through without a fault. Each status names the trial of the ECO stage on the
-release 1.1 build (``runs/top/eco1.rst``) unless it says otherwise.
+through without a fault. Each status names the release 1.2 run
+(``runs/signoff_1_2.rst``), whose ECO top equals the trial's of
+``runs/top/eco1.rst``, unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +440,7 @@ release 1.1 build (``runs/top/eco1.rst``) unless it says otherwise.
        wires an extraction rewrote is read back wrongly, so the touched nets
        alone are routed.
      - ECO routing log; ``make own-floorplan-targets`` on the ECO top
-     - STATUS_EC1
+     - fixed: the cause of ``DRT-1010`` was found (an extraction in the routing session), so only the 124 touched nets were routed again; 16 drawn nets held with 344 keep-out obstructions, router from 294 violations to none; nearest other Metal5 0.540 um
    * - EC-2
      - ``u_apb_regs`` and ``u_credit_aggregator`` were taken to be about 2 mm
        apart, so 17 new nets would be long, a tap on the ``clkstop`` D net
@@ -451,7 +452,7 @@ release 1.1 build (``runs/top/eco1.rst``) unless it says otherwise.
        between the two groups has a repeater at its source. The cells-added
        goal comes from the trial placement.
      - ECO sign-off (electrical, goals); clock-stop latency in the testbench
-     - STATUS_EC2
+     - fixed, with the premise corrected: the two groups lie 172 um apart in this layout, so each signal between them has one repeater; electrical passes at every corner, 81 cells added against a goal of 81, clock-stop latency 3 cycles
    * - EC-3
      - Release 1.1's earliest flop is 0.012 ns above the 4.6 ns insertion
        bound, and a new leaf buffer driven ahead of a group's balance buffer
@@ -461,7 +462,7 @@ release 1.1 build (``runs/top/eco1.rst``) unless it says otherwise.
        balance buffer of the nearest ``clkstop`` register's group, with 8
        loads, and the stage checks their insertion before routing.
      - ``flow/eco1/edit.tcl``; ``make own-clock-insertion`` on the ECO top
-     - STATUS_EC3
+     - fixed: 4.704 ns before routing (placement estimate), 4.765 ns routed; earliest flop of the top still 4.613 ns
    * - EC-4
      - Stitching the new flops at the port buffer leaves the 0.70 ns of
        chain-end hold delay ahead of them, and ``scan_out`` is then driven with
@@ -471,7 +472,7 @@ release 1.1 build (``runs/top/eco1.rst``) unless it says otherwise.
        cells, and the chip constraints are read back on the ECO top.
      - flat hold at fast with the chip's link clock; scan shift simulation
        through the lengthened chain
-     - STATUS_EC4
+     - fixed: ``scan_out[8]`` hold at fast +1.260 ns with the chip's link clock (+0.817 ns in release 1.1); 11 chains with 17,994 flops shift
    * - EC-5
      - A clearing write in flight when ``presetn`` falls may take effect
        (Interface, Resets), while the plan said that an APB reset alone never
@@ -480,4 +481,4 @@ release 1.1 build (``runs/top/eco1.rst``) unless it says otherwise.
      - low
      - The interface note says that such a clear may or may not take effect.
      - testbench: ``presetn`` in each cycle of a clearing write
-     - STATUS_EC5
+     - done: ``seen_reset_apb`` drops ``presetn`` in each ``pclk`` cycle of a clearing write and accepts either outcome; the interface note states it

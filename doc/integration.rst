@@ -26,6 +26,17 @@ section. The figures under Timing models come from the release 1.1 run's own
 Its hand-off scripts are those of commit ffd8093, first run on the build of
 commit 87fe2d1 (``runs/top/timing_models.rst``).
 
+Release 1.2 adds ``CLKSTOP_SEEN`` at 0x018 by an ECO on the routed release
+1.1 top (Release notes, Release 1.2). Its top hand-off views are written from
+the ECO top (``make eco1-handoff``, under ``build/handoff_eco1``) and read back
+as release 1.1's. The abstract's pins equal release 1.1's pin for pin, and the
+outline, pin order and clock root are unchanged. The figures below are
+release 1.1's and were not renewed for the ECO top. Its worst slacks,
+insertion and skew differ from them by at most 0.001 ns, and the hold of
+``scan_out[8]`` at fast under the chip's link clock grew from +0.817 to
++1.260 ns (Release notes, Release 1.2, Figures). The tile is unchanged.
+Firmware that reads 0x018 gets the register and no longer PSLVERR.
+
 Outline and pins
 ----------------
 

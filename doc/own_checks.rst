@@ -111,6 +111,16 @@ own-four-state`` takes about a second and can run in CI.
 ``make own-scan-shift-tile`` shifts the two chains of the placed tile, which
 needs no final netlist.
 
+``make eco1-own-checks`` runs the same ten checks on the ECO top of release
+1.2 (Specification, ECO 1), with the tile's sign-off as it stands. It reads
+the ECO sign-off's folder ``build/signoff/xbr_top_eco1``, the ECO top's merged
+GDS and the patched design file, and writes to ``build/own_eco1``. The IR
+split then takes the ECO configuration's report (``--top-name
+xbr_top_eco1``). ``make eco1-handoff`` writes the hand-off from the ECO top to
+``build/handoff_eco1``, reads it back as the release's, and compares its
+abstract's pins with the release hand-off's (``flow/handoff/compare_pins.py``:
+names and order, direction, use and every shape).
+
 Method
 ------
 

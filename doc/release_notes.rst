@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, the register ``CLKSTOP_SEEN`` at
+0x018 (Interface of xbr_top, Registers). ``STATUS`` gives only the present
+value of ``clkstop``, and an access samples it once in 14 to 19 ``clk``
+cycles, so firmware saw a short stop only by chance and could not tell
+afterwards which devices had been stopped. The new register keeps one bit a
+device, set by the device's clock-stop request and cleared by a write of 1.
+Every figure in the 1.2 column comes from the release run
+(``runs/signoff_1_2.rst``), and every 1.1 figure from the release 1.1 run
+(``runs/signoff_1_1.rst``).
+
+How it is made
+~~~~~~~~~~~~~~
+
+Release 1.1 is frozen, and ``make`` still rebuilds its routed top. The RTL,
+testbench and model change are patches in ``eco/``, applied to a copy in the
+build folder, and the patched RTL is synthesized only as the equivalence
+reference. The change itself is a scripted stage on the routed release top
+(``flow/eco1/edit.tcl``, Specification, ECO 1):
+
+* 81 cells are added by query, beside the ``clkstop`` registers and beside
+  the read data registers, and legalized with every release cell locked.
+* The new flops take their clock from a new leaf buffer on a balance buffer's
+  output and join scan chain 8 at its last flop, ahead of the chain end's
+  delay cells.
+* The 16 drawn clock nets are held as special nets again with their keep-out,
+  the 124 touched nets lose their wires, and an incremental global route
+  started ahead of the change gives them guides. The release flow's own
+  detailed route, antenna repair, release step and fill finish the top, and
+  every other wire stays as it was.
+* The ECO top has its own sign-off configuration with the top's locked
+  limits, a ``[frozen]`` table against the routed release top and goals on
+  cells added (81, from the trial), cells moved and removed (0) and nets
+  routed again (at most 248).
+
+Release 1.1 had found that the detailed router could not read a routed top
+back (``DRT-1010``). The cause is an extraction in the session that ran the
+router: OpenRCX orders every routed wire in place, in a form that the router
+misreads as diagonal and misplaced segments. A routed database that no
+extraction has touched reads back correctly (``runs/top/eco1.rst``).
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of release 1.1, and the top
+abstract equals release 1.1's pin for pin. 0x018 no longer gets PSLVERR. The
+hand-off views of the top are written from the ECO top and read back as in
+release 1.1.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (ECO top)
+   * - top sign-off
+     - PASS, 30 checks
+     - PASS, 31 checks (32 with ``--release``)
+   * - top setup at slow / hold at fast
+     - +0.118 / +0.108 ns
+     - +0.117 / +0.109 ns
+   * - flat setup at slow / hold at fast
+     - +0.118 / +0.029 ns
+     - +0.117 / +0.029 ns
+   * - ``scan_out[8]`` hold at fast, chip link clock
+     - +0.817 ns
+     - +1.260 ns
+   * - insertion at slow
+     - 4.612 to 4.875 ns
+     - 4.613 to 4.875 ns
+   * - skew at slow / fast
+     - 0.440 / 0.198 ns
+     - 0.439 / 0.197 ns
+   * - hold buffers, top
+     - 1.94%
+     - 1.93%
+   * - top cell area
+     - 216,619 um2
+     - 217,801 um2
+   * - power
+     - 235.96 mW
+     - 236.02 mW
+   * - scan flops shifted
+     - 17,986
+     - 17,994
+   * - coverage, lines / branches (top)
+     - 100% / 99.3%
+     - 100% / 99.3%
+   * - mutants caught, all / control (top)
+     - 27 / 19
+     - 27 / 19
+
 Release 1.1
 -----------
 

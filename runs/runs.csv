@@ -43,3 +43,7 @@ top-clock-3,xbr_top,3641d1a,grt,,,,,,,"trial, not landed: folded trunk with repa
 top-clock-4,xbr_top,d479475,signoff,0.118,0.0,0.108,0,0,216619,"trial: folded trunk, keep-out round via landings, 33 drivers resized after antenna repair; every check passes but record; flat +0.118/+0.029 ns; nearest other Metal5 0.540 um"
 tile-route-8,xbr_tile,7af2333,signoff,0.223,0.0,0.029,0,0,458553,"release 1.1 run: same tile layout and figures as ffd8093; SIGNOFF PASS, 29 checks (30 with --release)"
 top-route-14,xbr_top,7af2333,signoff,0.118,0.0,0.108,0,0,216619,"release 1.1 run: clock drawn from the root pin, same top as trial top-clock-4; SIGNOFF PASS, 30 checks (31 with --release); every own check passes"
+top-eco1-1,xbr_top_eco1,26ac20f,signoff,0.117,0.0,0.109,0,0,217801,"ECO 1 trial on the release 1.1 routed top: 81 cells added, 124 nets routed again, none moved; every check passes but those that need the patched bench (not yet written) and record; first trial failed fanout 10 of 8 at the decode"
+tile-route-9,xbr_tile,47fdb47,signoff,0.223,0.0,0.029,0,0,458553,"release 1.2 run: tile as in release 1.1; SIGNOFF PASS, 29 checks (30 with --release)"
+top-route-15,xbr_top,47fdb47,signoff,0.118,0.0,0.108,0,0,216619,"release 1.2 run: release top, final.odb byte for byte release 1.1's; SIGNOFF PASS, 30 checks (31 with --release)"
+top-eco1-2,xbr_top_eco1,47fdb47,signoff,0.117,0.0,0.109,0,0,217801,"release 1.2 run: ECO top, final.odb byte for byte trial top-eco1-1's; 81 cells added, 157 nets routed again, none moved; SIGNOFF PASS, 31 checks (32 with --release)"

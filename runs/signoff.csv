@@ -32,3 +32,20 @@ xbr_top,setup_slack_ns,0.117511
 xbr_top,synth_cells,8818
 xbr_top,timed_endpoints,8462
 xbr_top,wire_length_um,2.23606e+06
+xbr_top_eco1,bench_clkstop_latency_cycles,3
+xbr_top_eco1,bench_cycles,165026
+xbr_top_eco1,bench_first_flit_latency_cycles,11
+xbr_top_eco1,bench_min_port_throughput_pct,91.3
+xbr_top_eco1,cell_area_um2,217801
+xbr_top_eco1,core_area_um2,9.85549e+06
+xbr_top_eco1,die_area_um2,9.88712e+06
+xbr_top_eco1,excepted_endpoints,1230
+xbr_top_eco1,exceptions,20
+xbr_top_eco1,hold_slack_ns,0.108513
+xbr_top_eco1,max_delays_ns,28.51
+xbr_top_eco1,period_ns,8.51
+xbr_top_eco1,power_mw,236.016
+xbr_top_eco1,setup_slack_ns,0.116943
+xbr_top_eco1,synth_cells,8664
+xbr_top_eco1,timed_endpoints,8510
+xbr_top_eco1,wire_length_um,2.24563e+06

@@ -9,52 +9,64 @@ matcher, clock-stop aggregation and the APB3 register block on its own clock.
 
 <img src="runs/top/routed.png" width="360" alt="Routed top level: four tiles around the spine, with the H-tree in red">
 
-Release 1.1 is commit 7af2333, signed off at both levels. Its `make
-signoff`, from a clean checkout with an empty build folder and not moved,
-stopped or partly rerun, took 1 h 46 min (`runs/signoff_1_1.rst`). Both levels
-give SIGNOFF PASS there and in `signoff run --release`, every own check
-passes, and the hand-off views are written and read back at slow, typical and
-fast. `signoff/pending`, the project's only list of open items, is empty. An
-earlier release run of commit ffd8093 passed as well but left the clock's root
-net, trunk and split to the router; commit 7af2333 draws them.
-Release 1.0 is commit 9ac81e7, signed off at both levels
-(`runs/signoff_1_0.rst`).
-`doc/release_notes.rst` gives what changed.
+Release 1.2 is commit 47fdb47: release 1.1 with ECO 1, a clock-stop history
+register (`CLKSTOP_SEEN` at 0x018) added by script to the routed release 1.1
+top, with the RTL, testbench and model change as patches in `eco/`
+(specification, ECO 1; `runs/top/eco1.rst`). Its `make signoff`, from a clean
+checkout with an empty build folder and not moved, stopped or partly rerun,
+builds release 1.1 and then the ECO top, and signs off the tile, the release
+top and the ECO top (`runs/signoff_1_2.rst`). All three give SIGNOFF PASS
+there and in `signoff run --release`, every own check passes on both tops,
+and the hand-off views of both tops are written and read back at slow,
+typical and fast; the ECO top's abstract equals release 1.1's pin for pin.
+`signoff/pending`, the project's only list of open items, is empty.
+
+Release 1.1 is commit 7af2333, signed off at both levels
+(`runs/signoff_1_1.rst`). `make` still rebuilds its routed top, since the
+frozen `rtl/`, `tb/` and `model/` and the scripts that build its layout are
+unchanged: the release 1.2 run rebuilt it byte for byte. Release 1.0
+is commit 9ac81e7 (`runs/signoff_1_0.rst`). `doc/release_notes.rst` gives
+what changed.
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 run (`runs/signoff_1_1.rst`):
-the sign-off rows from `signoff run` at each level, the flat rows from `make
-own-checks` on the netlists and parasitics of those two runs.
+Every figure below comes from the release 1.2 run (`runs/signoff_1_2.rst`):
+the tile rows from the tile's sign-off, the top rows from the sign-off of the
+ECO top (`signoff/xbr_top_eco1.toml`, the patched RTL and testbench), and the
+flat rows from `make eco1-own-checks` on the netlists and parasitics of those
+two runs. The release top's figures, which equal release 1.1's, are in the run
+record.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | Throughput, uniform random 8-flit messages (bench, lowest port) | at least 85% | 91.3% | bench `workload`, both levels |
 | First flit, input register to output port register | at most 14 cycles | 11 | bench `latency` |
 | Egress threshold to clock stop | at most 5 cycles | 3 | bench `latency` |
-| Coverage, lines and branches | at least 90% | tile 100%, 99.4%; top 100%, 99.3% | sign-off |
-| Mutants caught, all and control | 85%, 70% | tile 28 and 19 of 30 and 20; top 27 and 19 | sign-off |
+| Coverage, lines and branches | at least 90% | tile 100%, 99.4%; ECO top 100%, 99.3% | sign-off |
+| Mutants caught, all and control | 85%, 70% | tile 28 and 19 of 30 and 20; ECO top 27 and 19 | sign-off |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | sign-off |
 | Tile setup at slow, hold at fast | slack at least 0 | +0.223 ns, +0.029 ns | tile sign-off |
-| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.118 ns, +0.108 ns | top sign-off |
+| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.117 ns, +0.109 ns | ECO top sign-off |
 | DRC, LVS, router violations, antennas | none | clean at both levels (tile as a signed-off block at the top) | sign-off |
+| ECO: release cells moved or removed, cells added, nets routed again | 0, at most 81, at most 248 | 0, 81, 157 | ECO top sign-off, frozen and goals |
+| ECO: ports, pins, pin order, outline against release 1.1 | unchanged | unchanged; abstract pins equal (1,239 pins) | frozen; `make eco1-handoff` |
 | Tile utilization | 52% | 52.7% routed (458,553 um2 of cells and four SRAMs) | tile sign-off |
 | Tile outline | at most 2,040,000 um2 | 1,449.6 x 1,406.16 um, 2,038,370 um2 | tile sign-off, goals |
 | Top outline | at most 9,900,000 um2 | 3,459.84 x 2,857.68 um, 9,887,116 um2 | top sign-off, goals |
-| Flat setup, func, slow | slack at least 0 | +0.118 ns | `make own-flat-timing` |
+| Flat setup, func, slow | slack at least 0 | +0.117 ns | `make own-flat-timing` |
 | Flat hold, func and shift, slow and fast | slack at least 0 | +0.029 ns (fast) | `make own-flat-timing` |
 | Slew, capacitance and fanout, flat, every corner and mode | within limits | 0 pins over | `make own-flat-timing` |
 | Link insertion window at fast, every link port passing | covers 2.193 to 2.550 ns | 1.844 to 2.575 ns (slow: 4.141 to 6.188 ns) | `make own-flat-timing` |
-| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.612 to 4.875 ns | `make own-clock-insertion` |
-| Skew across the flattened design, with derates | at most 0.8 ns | 0.440 ns slow, 0.198 ns fast | `make own-clock-insertion` |
+| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.613 to 4.875 ns (new flops 4.765 ns) | `make own-clock-insertion` |
+| Skew across the flattened design, with derates | at most 0.8 ns | 0.439 ns slow, 0.197 ns fast | `make own-clock-insertion` |
 | Tap arrival spread | at most 60 ps | 0.1 ps slow, 0.1 ps fast | `make own-tap-spread` |
-| Hold buffers, share of cell area | under 10% | tile 3.59%, top 1.94%, flat 3.41% | `make own-hold-buffers` |
+| Hold buffers, share of cell area | under 10% | tile 3.59%, top 1.93%, flat 3.41% | `make own-hold-buffers` |
 | Clock from the root pin to the tile pins drawn on Metal5 and TopMetal1, no other signal on TopMetal1 | every wire | pass, 16 nets | `make own-floorplan-targets` |
 | Other Metal5 wires from the drawn clock wires | at least 0.48 um | 0.540 um | `make own-floorplan-targets` |
 | Metal density, merged GDS | no window over a maximum | none over; 12 figures under a minimum, left to the chip's fill | `make own-density` |
 | Antennas in the merged GDS, kit deck in its stricter form | no marker | none | `make own-antenna-strict` |
-| Scan shift through all 11 chains of the final netlists | every chain shifts | 17,986 flops pass | `make own-scan-shift` |
-| Static IR drop, fed at the strap ends and crossings | 1.5% each, 3% together | tile 0.05%, top 0.27%, together 0.31% | sign-off, `make own-ir-split` |
+| Scan shift through all 11 chains of the final netlists | every chain shifts | 17,994 flops pass | `make own-scan-shift` |
+| Static IR drop, fed at the strap ends and crossings | 1.5% each, 3% together | tile 0.04%, top 0.27%, together 0.31% | sign-off, `make own-ir-split` |
 
 The top's sign-off is fed at both ends of each TopMetal2 strap and the tile's
 where the top's straps cross its TopMetal1 stripes
@@ -98,25 +110,39 @@ copy of the SRAM LEF whose gate areas allow for the macro's own metal
 | `make own-checks` | the project's own checks on the final layouts |
 | `make handoff` | the hand-off views of both levels, read back at chip level |
 | `make top-image` | the top's layout picture from the merged GDS |
-| `make signoff` | every level to GDS, both sign-off runs, the own checks and the hand-off views (about two hours) |
+| `make eco1-src`, `make eco1-all` | the patched copy of RTL, testbench and model; the ECO top from the routed release top, and the patched RTL's netlist |
+| `make eco1-signoff`, `make eco1-own-checks`, `make eco1-handoff` | sign-off, own checks and hand-off views of the ECO top |
+| `make eco1-image` | the close-up picture of the ECO's cells |
+| `make signoff` | every level to GDS, the ECO top included, all three sign-off runs, the own checks and the hand-off views of both tops (about two and a half hours) |
 
 `make test` runs the model tests, the four-state simulation, the own checks'
 and hand-off scripts' bad inputs, `signoff run --only
-lock,design,bench,coverage,mutants` on the top and on the tile, the tile
+lock,design,bench,coverage,mutants` on the top and on the tile, the patched
+copy's model tests and `signoff run --only lock,design,bench` of the ECO
+configuration, the tile
 through global placement with its floorplan and scan check, `signoff run
 --early` on the placed tile, top synthesis and `signoff run --early` on the
 top's netlist.
 
 Flow stages run again only when the content of their inputs changes
 (`scripts/stage.sh`), starting from the database of the stage before. The
-top's last stage is a scripted ECO on the routed database
-(`flow/top/eco.tcl`), whose swap list is empty for this layout.
+release top's last stage is a scripted ECO on the routed database
+(`flow/top/eco.tcl`), whose swap list is empty for this layout. ECO 1 is a
+stage of its own after it (`flow/eco1/edit.tcl`, `mk/eco.mk`).
 
 ## Status
 
-RTL freeze was declared at commit 9fcad93, and the RTL has not changed since.
+RTL freeze was declared at commit 9fcad93, and `rtl/` has not changed since.
 The outlines were cut once after the freeze so that the tile routes at 52%
-(specification, RTL freeze).
+(specification, RTL freeze). The one functional change since, ECO 1, is a
+patch in `eco/`.
+
+Closed in release 1.2: the clock-stop history register, made on the routed
+release top with no release cell moved or removed and its pins unchanged,
+signed off with the patched testbench and RTL. The cause of the detailed
+router's `DRT-1010` on a routed top was found: an extraction in the same
+session rewrites every wire in a form that the router misreads, so the stage
+routes only the nets it touches (`runs/top/eco1.rst`).
 
 Closed in release 1.1: the supply feed at the die edge with 10 um straps, the
 tile's straps over its rails, the chip's OCV and pin limits in the timing
@@ -137,10 +163,21 @@ Listed, not closed:
   `signoff run` takes one Liberty file for each corner of a macro, and that
   view reads up to 0.314 ns better than flat timing across the tile boundary
   (Integration notes, Timing models); flat timing is the figure that counts there;
-- no change that needs routing can be made on a routed top, since the
-  installed detailed router reads routed wires back wrongly (`DRT-1010`,
-  `runs/top/eco_hold.rst`), so the ECO stage can only swap cells of the same
-  outline;
+- the release top's swap stage (`flow/top/eco.tcl`) still swaps only cells
+  of the same outline. The ECO 1 stage shows how a change that needs routing
+  is made (no extraction in the routing session), but the swap stage was not
+  rewritten to use it;
+- an incremental global route started in a new session loads no routes
+  (`GRT-0009 rerouting 0 nets`), so it must be started ahead of the change,
+  in the session that makes it;
+- the ECO testbench judges a set that meets a clear by its result only, and
+  reads "may or may not take effect" for a write cut by `presetn` as all of
+  its bits or none; the sign-off's draw of mutants put none in the new
+  register, and one further draw by hand (seed 2) caught 24 of 30, under the
+  bar, with its survivors outside the new logic (Testbench, ECO 1);
+- the plan put `u_apb_regs` and `u_credit_aggregator` 2 mm apart; in this
+  layout they are 172 um apart, so the ECO's signals between them have one
+  repeater each at the source;
 - the earliest flop's insertion at slow is 0.012 ns above the 4.6 ns bound,
   since the trunk's allowance for extraction was set on the router's wiring
   and not set again for the drawn trunk (`runs/top/clock_wiring.rst`);
