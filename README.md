@@ -178,8 +178,8 @@ Listed, not closed:
 - the plan put `u_apb_regs` and `u_credit_aggregator` 2 mm apart; in this
   layout they are 172 um apart, so the ECO's signals between them have one
   repeater each at the source;
-- the earliest flop's insertion at slow is 0.012 ns above the 4.6 ns bound,
-  since the trunk's allowance for extraction was set on the router's wiring
+- the earliest flop's insertion at slow is 0.013 ns above the 4.6 ns bound
+  on the ECO top (0.012 ns on the release top), since the trunk's allowance for extraction was set on the router's wiring
   and not set again for the drawn trunk (`runs/top/clock_wiring.rst`);
 - the top's setup fell from +0.239 ns (run of ffd8093) to +0.118 ns with the
   drawn trunk: the worst path now runs inside the spine, from a register that
@@ -196,6 +196,9 @@ Listed, not closed:
   inside the block's open TopMetal2 band (Integration notes, Power);
 - two tile mutants and three top mutants survive, each argued in the
   testbench notes;
+- the loop over a routed wire's path shapes stands in three scripts
+  (`flow/eco1/edit.tcl`, `flow/top/htree_shapes.tcl`,
+  `signoff/own/floorplan_targets.tcl`), and `duplicates` lists it;
 - no metal fill is inserted, and no crosstalk analysis is run.
 
 The specification, interface, review table and run records are in `doc/` and
