@@ -170,8 +170,9 @@ indexed by the header's channel.
 
 Messages from one source port on one channel leave their output port in the
 order in which they arrived. Messages from different source ports to one output
-port may leave in either order; the matcher serves inputs round robin, so no
-input waits for more than seven messages of others. The flits of one message
+port may leave in either order. The matcher grants round robin, but a match
+made in a slot's second iteration moves no pointer, so an input can wait for
+more than seven messages of others. The flits of one message
 are never interleaved with another message on any port.
 
 Link receive
@@ -230,8 +231,8 @@ Clock stop
 ----------
 
 ``clkstop[d]`` is registered. It is high while the core is in reset, and
-otherwise high when ``CLKSTOP_EN[d]`` is set, egress d is not above its
-threshold, and either of these holds:
+otherwise high when ``CLKSTOP_EN[d]`` is set, egress d is neither above its
+threshold nor full (below), and either of these holds:
 
 * the ingress of port d is above its threshold, and port d is between
   messages on its receive link (it has not received a header whose last flit
@@ -241,15 +242,22 @@ threshold, and either of these holds:
 
 Ingress d is above its threshold when the flits buffered for port d, over all
 regions, exceed ``ING_THRESHOLD``. Egress k is above its threshold when the
-flits that output port k has received and not yet sent exceed
-``EG_THRESHOLD``.
+flits waiting in its FIFO exceed ``EG_THRESHOLD``. A flit sent in the cycle
+after the egress captures it is not counted. Egress k is full when its FIFO
+and its input register together hold more than 8 flits. Once it is full no
+further flit is read for it, so a threshold of 9 or more is crossed only by
+flits already on their way.
 
 Once the port has seen a header, the ingress term never stops the device until
 the message's last flit has arrived,
 because a stopped device could then hold its input and an output for good. The
 egress terms can stop it there, and release it as that egress drains. A device
-is never stopped while its own egress is above threshold, because it must keep
-returning transmit credits.
+is never stopped while its own egress is above threshold or full, because it
+must keep returning transmit credits. Whatever ``EG_THRESHOLD`` is, an egress
+that waits for its device's credits with no room left therefore lets the
+device run. A device can be stopped while its own egress holds 8 flits or
+fewer; it runs again once its ingress has passed its flits on and the other
+terms no longer hold. The hold-off by a full egress is part of release 1.3.
 
 Latency
 -------
@@ -269,6 +277,10 @@ Latency
        ``clkstop`` rising
      - 5
      - 3
+   * - flit that takes ingress d above its threshold, sampled on
+       ``link{d}_rx``, port d between messages, to ``clkstop[d]`` rising
+     - none
+     - 4
 
 A count is the number of rising edges from the one that samples the input to
 the one that drives the output. With no contention a message of L + 1 flits
@@ -355,8 +367,8 @@ address bits [1:0] are ignored.
      - 0
      - [7] valid, [6:0] ``out_chan`` of channel c in tile t's table
 
-The ``STATUS`` reset value is read only through the APB reset; during a core
-reset every access fails, as below.
+``STATUS`` returns ``clkstop`` as it is during the access. Its reset value is
+the level of ``clkstop`` during a core reset, when every access fails.
 
 ``CLKSTOP_SEEN`` keeps a history of ``clkstop``, because an access samples
 ``STATUS`` only once in its 14 to 19 ``clk`` cycles. Bit d is set by every
@@ -383,8 +395,10 @@ APB transfers
 
 The slave follows APB3. Every access has at least one wait state: PREADY stays
 low in the access phase while the request crosses to the core domain, is
-performed there and is acknowledged. An access takes 6 to 8 ``pclk``
-cycles; the bench should allow 32.
+performed there and is acknowledged. An access takes 6 to 8 ``pclk`` cycles,
+counted from its setup phase to the cycle in which PREADY is high, and up to
+two more when it starts less than two idle cycles after the previous access.
+The bus master should allow 32.
 
 Concurrent events
 -----------------
@@ -432,10 +446,14 @@ Resets
      - both of the above
 
 During a core reset, as seen from the APB domain, an access completes with
-PSLVERR and has no effect. The APB domain sees the core leave reset within 8
+PSLVERR and has no effect. The APB domain sees the core enter reset at the
+second or third ``pclk`` edge after ``rst_n`` falls, and leave it within 8
 ``pclk`` cycles after ``rst_n`` rises; from then on accesses complete normally.
-An access that was in flight when ``rst_n`` fell completes, with PSLVERR,
-within 8 ``pclk`` cycles; it may have taken effect before.
+An access that was in flight when ``rst_n`` fell completes within 8 ``pclk``
+cycles. It completes normally, and has taken effect, if its PREADY is already
+high or if the core's acknowledge reaches the APB domain before the reset does.
+Otherwise it completes with PSLVERR. It may then have taken effect before
+``rst_n`` fell, and it never takes effect after the reset.
 
 An access may start in the first ``pclk`` cycle after ``presetn`` rises, and
 completes normally.

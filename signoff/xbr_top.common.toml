@@ -110,12 +110,6 @@ from = ["u_cdc_bridge.req", "u_cdc_bridge.ack"]
 reason = "four-phase request and acknowledge of an APB access, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_spine_reset.stage"]
-to = ["u_core_reset_apb.stage"]
-reason = "the core's reset, asserted at once in the APB domain and released through a synchronizer on pclk, so that an access during a core reset ends with PSLVERR"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_cdc_bridge.reg_write", "u_cdc_bridge.reg_addr", "u_cdc_bridge.reg_wdata"]
 reason = "held from the start of an APB access to its end, and taken by the core only after the synchronized request"

@@ -1,0 +1,24 @@
+include = ["signoff/xbr_top.limits.toml", "signoff/xbr_top.power.toml", "signoff/xbr_top.common.toml"]
+design = "eco2/xbr_top_eco2.json"
+
+# The patched copy of the RTL and bench is made by 'make eco2-src', its netlist by 'make eco2-synth'.
+[files]
+synth = "build/eco2/synth.v"
+odb = "build/eco2/final.odb"
+gds = "build/eco2/final.gds"
+
+# CORE RESET IN THE APB DOMAIN
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine_reset.stage"]
+to = ["u_core_reset_apb.stage"]
+reason = "the core's reset state as a level, through a two-flop synchronizer on pclk with no asynchronous assertion, so that every register of the APB half reads one value of it that changes on pclk edges only"
+
+# FROZEN LAYOUT
+# The routed top of release 1.2, before the change. Ports, pins, pin order, outline and placement
+# are kept. Logic and netlist change with the function, and the routing layers change where the
+# touched nets are routed again (runs/top/eco2.rst).
+[frozen]
+start = "build/eco1/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional change: logic and netlist change with the hold-off and the synchronizer, and the touched nets are routed on every layer"
