@@ -922,6 +922,89 @@ Every other routed wire stays as it was, because the router reads a routed
 database back correctly as long as no extraction ran in the session that
 wrote it (runs/top/eco1.rst).
 
+ECO 2: clock-stop hold-off and the core's reset on pclk (release 1.3)
+----------------------------------------------------------------------
+
+Release 1.2 is frozen in the same way, and ECO 2 is made on its routed top
+(the ECO 1 top). It mends two faults of the spine.
+
+The hold-off of ``clkstop[d]`` took only ``eg_above[d]``, the egress fill
+above ``EG_THRESHOLD``. An egress that waits for its own device's transmit
+credits stops taking flits at its stop level, 9 flits with the input register
+(Egress port note), so at a threshold of 10 or more it may never go above
+threshold. The ingress term could then hold the device stopped with its link
+block full, so that no credit ever returned: a hang. ECO 2 adds ``eg_stop[d]``
+to the hold-off:
+
+``request[d] = CLKSTOP_EN[d] & !eg_above[d] & !eg_stop[d] & (ing_stop[d] | OR over k of (eg_above[k] & voq_busy[d][k]))``
+
+``eg_stop`` comes from the same tile flop bank as ``eg_above``, is already on
+the spine for the matcher, and does not depend on any register. A device can
+still be stopped while its egress holds 8 flits or fewer, and its flits then
+wait. That is not a hang, because a device that is stopped sends nothing more:
+its buffered flits move on to outputs that have room, and an output that has
+none holds its own device running, so the ingress term of the stopped device
+falls once its flits have left. ``CLKSTOP_SEEN`` follows the new request, since
+its tap moves with the ``clkstop`` register's D pin.
+
+The APB half read the core's reset state, ``core_up``, from a reset
+synchronizer on ``pclk`` whose flops the spine's reset clears asynchronously,
+so ``core_up`` fell at any time in a ``pclk`` cycle. Five registers of
+``xbr_cdc_bridge`` read it through their own logic. When they sampled it
+differently at one edge, the bridge could leave ``req`` high in ``DONE``, and
+the core then performed the cut write after the reset and the slave hung, or
+an access cut by the reset ended without PSLVERR. ECO 2 makes
+``u_core_reset_apb`` a plain two-flop synchronizer (``xbr_level_sync``) of the
+spine's reset, with no asynchronous clear, so ``core_up`` changes on ``pclk``
+edges only. Its timing:
+
+* it falls at the second or third ``pclk`` edge after the spine's reset
+  falls, a few ns after ``rst_n``, and the bridge ends an open access with
+  PSLVERR at the next edge, so PREADY is high within about 5 ``pclk`` cycles
+  of the fall;
+* ``req`` is then low at most 4 ``pclk`` cycles (80 ns) and the reset tree's
+  delay after ``rst_n`` falls, well inside the 16 ``clk`` cycles (136 ns) that
+  a core reset lasts at least, so the core's request synchronizer, held in
+  reset until 2 ``clk`` edges after ``rst_n`` rises, never sees a request that
+  the reset cut;
+* it rises 2 ``pclk`` edges after the spine leaves reset, as before, which is
+  within about 5.1 ``pclk`` cycles of ``rst_n`` rising.
+
+An acknowledge that the core gave before the reset can still reach the bridge
+before ``core_up`` falls. The access then ends normally with the data that the
+core holds, since ``reg_rdata`` and ``reg_error`` have no reset. The new
+synchronizer's flops have no reset, so at power-up ``core_up`` is unknown until
+2 ``pclk`` edges with ``rst_n`` low, which the reset's minimum length covers.
+The test-mode bypass after the last stage stays. No other reset
+synchronizer's output is read by another clock's logic: ``core_rst_sync_n`` and
+``spine_rst_n`` serve ``clk`` registers and the clear of this synchronizer,
+and ``apb_rst_n`` only ``pclk`` registers (crossings listing of the ECO 2 top,
+runs/top/eco2.rst).
+
+The change is kept in ``eco2/`` and applied after ``eco/``:
+
+* ``rtl.patch`` adds ``eg_stop`` to ``xbr_credit_aggregator`` and
+  ``xbr_level_sync`` in place of ``xbr_reset_sync`` for ``u_core_reset_apb``.
+  ``tb.patch`` and ``model.patch`` add the tests and the rule to the testbench
+  and the reference model. ``make eco2-src`` and ``make eco2-synth`` give the
+  patched copy and its equivalence reference.
+* ``flow/eco2/edit.tcl`` works on the routed release 1.2 top with the
+  procedures that ``flow/eco/common.tcl`` holds for every ECO stage. For each
+  device it taps ``eg_stop`` by one buffer at the sink of that net nearest the
+  ``clkstop`` register and ORs it into the register's D net (which carries the
+  inverted request), with repeaters where the tap is far. It moves the first
+  stage's D from its tie-high cell to the spine's reset net and both stages'
+  clears to that tie-high net, so no cell is added for the synchronizer.
+* ``signoff/xbr_top_eco2.toml`` signs the top off under the top's limits with
+  a ``[frozen]`` table against release 1.2's routed top. Its crossing entry for
+  ``u_core_reset_apb`` is a synchronizer, which the crossings check verifies
+  from the netlist, where the release configurations took a reset scheme.
+
+Routing follows ECO 1: the drawn clock nets are held, the touched nets alone
+lose their wires and get guides from an incremental global route, and the
+release flow's detailed route, antenna repair, release step and fill finish
+the top.
+
 Verification
 ------------
 

@@ -47,7 +47,7 @@ eco2-edit-run:
 	mkdir -p $(ECO2_RESULTS)
 	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2/edit.tcl RUN_LOG_NAME_STEM=5_1_grt \
 		ECO2_IN=$(abspath $(ECO1_BUILD))/final.odb ECO2_SDC=$(ECO2_SDC) ECO2_OUT=$(ECO2_RESULTS)/5_1_grt.odb \
-		ECO2_TOUCHED=$(abspath $(ECO2_BUILD))/touched_nets.txt
+		ECO2_TOUCHED=$(abspath $(ECO2_BUILD))/touched_nets.txt ECO2_CELLS=$(abspath $(ECO2_BUILD))/changed_cells.txt
 	cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_1_grt.sdc
 	cp $(ECO2_RESULTS)/5_1_grt.odb $(ECO2_BUILD)/edited.odb
 
@@ -90,13 +90,12 @@ eco2-handoff:
 		| tee $(ECO2_HANDOFF)/read_back/pins.txt
 
 # PICTURE
+# A close-up of the added and changed cells (in red), from the list that the ECO stage writes.
 ECO2_IMAGE_WINDOW ?= 1570 1930 1860 2200
 
 .PHONY: eco2-image
 
 eco2-image:
-	ECO1_IMAGE_DB=$(ECO2_BUILD)/final.odb ECO1_IMAGE_SHAPES=$(ECO2_BUILD)/added_cells.txt ECO1_IMAGE_PREFIX=eco2_ \
-		openroad -no_init -exit flow/eco1/added_cells.tcl
 	klayout -zz -r flow/top/layout_image.py -rd gds=$(ECO2_BUILD)/final.gds \
-		-rd layer_props=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd htree_shapes=$(ECO2_BUILD)/added_cells.txt \
-		-rd image=$(ECO2_BUILD)/added_cells.png -rd window="$(ECO2_IMAGE_WINDOW)" -rd label="ECO 2 cells"
+		-rd layer_props=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd htree_shapes=$(ECO2_BUILD)/changed_cells.txt \
+		-rd image=$(ECO2_BUILD)/changed_cells.png -rd window="$(ECO2_IMAGE_WINDOW)" -rd label="ECO 2 cells"
