@@ -30,9 +30,9 @@ ci: test
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs. The hand-off views come last.
 SIGNOFF_FLAGS ?=
 
-# The tile's sign-off run goes beside the top's flow, which reads only the tile's views. The ECO
-# stage works on the release top once its flow has ended, beside the top's sign-off, and the ECO
-# top's sign-off beside the release's own checks and hand-off.
+# The tile's sign-off run goes beside the top's flow, which reads only the tile's views. Each ECO
+# stage works on the top before it once that top's flow has ended, beside the sign-off runs, and
+# each ECO top's sign-off goes beside the own checks and hand-off of the top before it.
 signoff:
 	status=0; \
 	$(MAKE) tile-views || status=1; \
@@ -44,13 +44,20 @@ signoff:
 	cat $(BUILD)/signoff_tile.log; \
 	signoff run signoff/xbr_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$eco || { status=1; tail -n 20 $(BUILD)/eco1_flow.log; }; \
+	$(MAKE) eco2-all > $(BUILD)/eco2_flow.log 2>&1 & eco2=$$!; \
 	$(MAKE) eco1-signoff > $(BUILD)/signoff_eco1.log 2>&1 & eco_signoff=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	wait $$eco_signoff || status=1; \
 	cat $(BUILD)/signoff_eco1.log; \
+	wait $$eco2 || { status=1; tail -n 20 $(BUILD)/eco2_flow.log; }; \
+	$(MAKE) eco2-signoff > $(BUILD)/signoff_eco2.log 2>&1 & eco2_signoff=$$!; \
 	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) eco1-handoff || status=1; \
+	wait $$eco2_signoff || status=1; \
+	cat $(BUILD)/signoff_eco2.log; \
+	$(MAKE) eco2-own-checks || status=1; \
+	$(MAKE) eco2-handoff || status=1; \
 	exit $$status
 
 clean:

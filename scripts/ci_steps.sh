@@ -54,6 +54,11 @@ step eco1_source make eco1-src
 step eco1_model_tests python3 -m pytest -q -p no:cacheprovider "$BUILD/eco1/src/model"
 step function_eco1 signoff_step "$BUILD/ci/function_eco1.log" run signoff/xbr_top_eco1.toml --only lock,design,bench -j "$JOBS" --out "$BUILD/ci/function_eco1"
 
+# ECO 2 ON THE PATCHED COPY
+step eco2_source make eco2-src
+step eco2_model_tests python3 -m pytest -q -p no:cacheprovider "$BUILD/eco2/src/model"
+step function_eco2 signoff_step "$BUILD/ci/function_eco2.log" run signoff/xbr_top_eco2.toml --only lock,design,bench -j "$JOBS" --out "$BUILD/ci/function_eco2"
+
 # TILE THROUGH GLOBAL PLACEMENT
 step tile_place make tile-place
 step tile_floorplan_check make tile-check

@@ -12,7 +12,10 @@ Logic
 
 For each device d, at every edge:
 
-``clkstop[d] <= CLKSTOP_EN[d] & !eg_above[d] & (ing_stop[d] | OR over k of (eg_above[k] & voq_busy[d][k]))``
+``clkstop[d] <= CLKSTOP_EN[d] & !eg_above[d] & !eg_stop[d] & (ing_stop[d] | OR over k of (eg_above[k] & voq_busy[d][k]))``
+
+The term ``!eg_stop[d]`` is added by ECO 2 in release 1.3 (Specification, ECO
+2). Releases 1.1 and 1.2 lack it.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +33,10 @@ For each device d, at every edge:
    * - ``eg_above[k]``
      - egress of port k
      - the egress FIFO of port k holds more than ``EG_THRESHOLD`` flits
+   * - ``eg_stop[d]``
+     - egress of port d
+     - the egress FIFO and input register of port d hold more than 8 flits,
+       so the matcher reads no more flits for it
    * - ``CLKSTOP_EN[d]``
      - spine register
      - clock stop allowed for device d, all set after reset
@@ -39,10 +46,12 @@ backing up. The ingress term stops a device whose own buffers fill. The ingress
 works out the suppression of its term inside a received message (Ingress port
 note), so that a device is never stopped halfway through sending a message.
 
-``clkstop[d]`` is held low while egress d itself is above its threshold. A
-stopped device returns no transmit credits, so stopping it would keep its own
-egress full. Two devices that send to each other could then stop each other
-for good.
+``clkstop[d]`` is held low while egress d itself is above its threshold or
+full. A stopped device returns no transmit credits, so stopping it would keep
+its own egress full. Two devices that send to each other could then stop each
+other for good. The full flag is needed because an egress that waits for
+credits stops filling at 9 flits, so a threshold of 10 or more is never
+crossed by a blocked egress.
 
 The register is set asynchronously by the spine's core reset, so ``clkstop``
 rises as ``rst_n`` falls and stays high until the first edge after the spine

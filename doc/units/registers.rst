@@ -53,10 +53,10 @@ taken for the next one. A read that ends with PSLVERR returns 0.
 
 In the throwaway bench used before integration (``clk`` 8.51 ns, ``pclk`` 20 ns,
 with a drifting phase), every access had 4 to 6 wait states, for spine
-registers and for tile accesses alike. With the setup and the last access
-cycle an access takes 6 to 8 ``pclk`` cycles, which is a cycle or two more
-than Interface of xbr_top estimates, and well inside the 32 that a bus master
-must allow.
+registers and for tile accesses alike. An access that starts less than two
+idle cycles after the previous one also waits for that access's acknowledge
+to fall. The access times that result are given in Interface of xbr_top (APB
+transfers).
 
 Core side and decode
 --------------------
@@ -213,8 +213,9 @@ Resets
      - ``u_spine_reset``
      - ``core_up`` of ``u_cdc_bridge``, used as a state and not as a reset
 
-Each is an ``xbr_reset_sync`` of two stages. Assertion is asynchronous through
-every stage, so ``link{p}_ready`` and ``link{p}_tx_valid`` fall and ``clkstop``
+Each but ``u_core_reset_apb`` is an ``xbr_reset_sync`` of two stages, and
+``u_core_reset_apb`` is an ``xbr_level_sync`` of two stages since ECO 2 (see
+below). In an ``xbr_reset_sync`` assertion is asynchronous through every stage, so ``link{p}_ready`` and ``link{p}_tx_valid`` fall and ``clkstop``
 rises as ``rst_n`` falls. Release takes two edges in ``u_core_reset`` and two
 more in ``u_spine_reset`` and in each tile's ``u_reset``, so the spine and the
 tiles leave reset at the same edge, the fourth after ``rst_n`` rises.
@@ -232,10 +233,12 @@ the following:
 * ``rst_n``: every core register enters reset without a clock. The tiles'
   threshold copies need one ``clk`` edge to load. On the APB side, an open
   request must be dropped before the core leaves reset, so that the core half
-  does not start it again. ``core_up`` falls at once, and the APB half drops
-  ``req`` at the next ``pclk`` edge. ``u_core_reset_apb`` then needs two
-  ``pclk`` edges after the core leaves reset before accesses go through again.
-  The specification's 4 ``pclk`` and 16 ``clk`` cycles cover this.
+  does not start it again. ``core_up`` falls at the second or third ``pclk``
+  edge, and the APB half drops ``req`` at the next one, at most 4 ``pclk``
+  cycles (80 ns) and the reset tree's delay after ``rst_n`` falls.
+  ``u_core_reset_apb`` then needs two ``pclk`` edges after the core leaves
+  reset before accesses go through again. The specification's 4 ``pclk`` and
+  16 ``clk`` cycles (136 ns) cover this.
 * ``presetn``: ``req`` falls as ``presetn`` falls. The core half sees it within
   3 ``clk`` edges. The longest access, a tile access, has ``reg_done`` 4 edges
   after ``reg_start``, and the core half then gives no acknowledge. An ``ack``
@@ -260,13 +263,18 @@ of the ``presetn`` pin. The register is reset to 0:
 The OR is the only load of the ``presetn`` pin outside ``u_apb_reset``. It feeds
 only the output port, and no register.
 
-An access that is open when ``rst_n`` falls ends with PSLVERR within 4 ``pclk``
-cycles. Because ``core_up`` falls at once and takes priority over the
-acknowledge, only an access whose PREADY was already set at the edge before
-``rst_n`` fell completes normally, and it does so within one ``pclk`` cycle of
-the fall. During a core reset every new access ends with PSLVERR after one wait
+``core_up`` comes from ``u_core_reset_apb``, which since ECO 2 (release 1.3)
+is a plain two-flop synchronizer of the spine's reset with no asynchronous
+clear, so it changes on ``pclk`` edges only and every register of the APB half
+takes the same value of it. It falls at the second or third ``pclk`` edge
+after ``rst_n`` falls. An access that is open then ends with PSLVERR at the
+next edge, unless the acknowledge of an access that the core had already
+performed arrives first, and ``req`` is low long before the core leaves
+reset. During a core reset every new access ends with PSLVERR after one wait
 state. The APB side sees the core leave reset 4 ``clk`` edges and then 2
-``pclk`` edges after ``rst_n`` rises.
+``pclk`` edges after ``rst_n`` rises. In releases 1.1 and 1.2 ``core_up`` fell
+asynchronously, and registers that sampled it differently could leave ``req``
+high across the reset (Specification, ECO 2).
 
 Test mode
 ~~~~~~~~~
