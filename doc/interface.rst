@@ -274,11 +274,13 @@ Latency
      - 11, or 12 when the request meets the second matcher iteration of a
        slot
    * - flit that takes egress k above its threshold, captured in the egress, to
-       ``clkstop`` rising
+       ``clkstop[d]`` rising for a device d with a flit waiting for output k,
+       egress d neither above its threshold nor full
      - 5
      - 3
    * - flit that takes ingress d above its threshold, sampled on
-       ``link{d}_rx``, port d between messages, to ``clkstop[d]`` rising
+       ``link{d}_rx``, port d between messages, to ``clkstop[d]`` rising,
+       egress d neither above its threshold nor full
      - none
      - 4
 
@@ -447,7 +449,7 @@ Resets
 
 During a core reset, as seen from the APB domain, an access completes with
 PSLVERR and has no effect. The APB domain sees the core enter reset at the
-second or third ``pclk`` edge after ``rst_n`` falls, and leave it within 8
+second to fourth ``pclk`` edge after ``rst_n`` falls, and leave it within 8
 ``pclk`` cycles after ``rst_n`` rises; from then on accesses complete normally.
 An access that was in flight when ``rst_n`` fell completes within 8 ``pclk``
 cycles. It completes normally, and has taken effect, if its PREADY is already
@@ -456,7 +458,9 @@ Otherwise it completes with PSLVERR. It may then have taken effect before
 ``rst_n`` fell, and it never takes effect after the reset.
 
 An access may start in the first ``pclk`` cycle after ``presetn`` rises, and
-completes normally.
+completes normally unless the core is in reset, as seen from the APB domain,
+when it completes with PSLVERR. After both resets together this holds for up to
+8 ``pclk`` cycles after ``rst_n`` rises.
 
 Test mode
 ---------

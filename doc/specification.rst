@@ -959,14 +959,14 @@ spine's reset, with no asynchronous clear, so ``core_up`` changes on ``pclk``
 edges only. Its timing:
 
 * it falls at the second or third ``pclk`` edge after the spine's reset
-  falls, a few ns after ``rst_n``, and the bridge ends an open access with
-  PSLVERR at the next edge, so PREADY is high within about 5 ``pclk`` cycles
-  of the fall;
+  falls, which comes a few ns after ``rst_n`` (so the second to fourth edge
+  after ``rst_n``), and the bridge ends an open access with PSLVERR at the
+  next edge, so PREADY is high within about 6 ``pclk`` cycles of the fall;
 * ``req`` is then low at most 4 ``pclk`` cycles (80 ns) and the reset tree's
   delay after ``rst_n`` falls, well inside the 16 ``clk`` cycles (136 ns) that
-  a core reset lasts at least, so the core's request synchronizer, held in
-  reset until 2 ``clk`` edges after ``rst_n`` rises, never sees a request that
-  the reset cut;
+  a core reset lasts at least, so the core's request synchronizer, cleared by
+  the spine's reset until 4 or 5 ``clk`` edges after ``rst_n`` rises, never
+  sees a request that the reset cut;
 * it rises 2 ``pclk`` edges after the spine leaves reset, as before, which is
   within about 5.1 ``pclk`` cycles of ``rst_n`` rising.
 

@@ -13,6 +13,13 @@ eco2-src: eco1-src
 	cp -r $(ECO1_SRC) $(ECO2_SRC)
 	for patch in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO2_SRC) < $$patch || exit 1; done
 
+# The message model with the hold-off by a full egress, outside CI like 'make model': it must pass
+# with the egress threshold at the egress depth, and deadlock there without the hold-off.
+.PHONY: eco2-model
+
+eco2-model: eco2-src
+	$(MAKE) -C $(ECO2_SRC)/model messages BUILD=$(abspath $(ECO2_BUILD))/model THREADS=4
+
 # SYNTHESIS OF THE PATCHED RTL
 # The equivalence reference only, as for ECO 1.
 ECO2_WORK := $(abspath $(ECO2_BUILD))/orfs

@@ -233,7 +233,7 @@ the following:
 * ``rst_n``: every core register enters reset without a clock. The tiles'
   threshold copies need one ``clk`` edge to load. On the APB side, an open
   request must be dropped before the core leaves reset, so that the core half
-  does not start it again. ``core_up`` falls at the second or third ``pclk``
+  does not start it again. ``core_up`` falls at the second to fourth ``pclk``
   edge, and the APB half drops ``req`` at the next one, at most 4 ``pclk``
   cycles (80 ns) and the reset tree's delay after ``rst_n`` falls.
   ``u_core_reset_apb`` then needs two ``pclk`` edges after the core leaves
@@ -266,7 +266,7 @@ only the output port, and no register.
 ``core_up`` comes from ``u_core_reset_apb``, which since ECO 2 (release 1.3)
 is a plain two-flop synchronizer of the spine's reset with no asynchronous
 clear, so it changes on ``pclk`` edges only and every register of the APB half
-takes the same value of it. It falls at the second or third ``pclk`` edge
+takes the same value of it. It falls at the second to fourth ``pclk`` edge
 after ``rst_n`` falls. An access that is open then ends with PSLVERR at the
 next edge, unless the acknowledge of an access that the core had already
 performed arrives first, and ``req`` is low long before the core leaves
