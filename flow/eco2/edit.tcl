@@ -39,27 +39,41 @@ foreach d $devices {
   set full_source($d) [pin_net $tile "eg_stop[expr {$d % 2}]"]
 }
 
-# The full flag is tapped by one buffer at the sink of its net, or of a buffer's net below it,
-# nearest the register, and brought over with repeaters.
+# The full flag is tapped at the sink nearest the register, on its net or on the net
+# of a buffer below it that has room for one more load, and brought over with repeaters. Antenna
+# diodes count as neither sinks nor loads, and stay on the nets they guard.
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc nearest_sink {net target} {
   set best {}
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
+    set room [expr {[loads $net] < 8}]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_antenna* $master]} continue
       set length [distance [center $inst] $target]
-      if {![llength $best] || $length < [lindex $best 1]} {
+      if {$room && (![llength $best] || $length < [lindex $best 1])} {
         set best [list $net $length $inst]
       }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* $master]} {
         lappend nets [pin_net $inst X]
       }
     }
   }
   if {![llength $best]} {
-    eco_error "[$net getName] has no sink"
+    eco_error "no net below [$net getName] has room for a load"
   }
   return $best
 }
@@ -67,20 +81,14 @@ proc nearest_sink {net target} {
 foreach d $devices {
   set target [center $stop($d)]
   lassign [nearest_sink $full_source($d) $target] tap_net length sink
-  set loads 0
-  foreach iterm [$tap_net getITerms] {
-    incr loads [$iterm isInputSignal]
-  }
-  if {$loads >= 8} {
-    eco_error "[$tap_net getName] has $loads loads already"
-  }
   puts "eco2: eg_stop\[$d\] tapped on [$tap_net getName] at [$sink getName], [um $length] um from [$stop($d) getName]"
-  lassign [center $sink] sink_x sink_y
-  set tap [add_cell sg13g2_buf_1 eco2_full_tap_$d $sink_x $sink_y]
-  connect $tap A $tap_net
-  set full($d) [driven_by $tap X eco2_full_$d]
   if {$length > round(100.0 * $dbu)} {
-    set full($d) [repeat $full($d) [center $sink] $target eco2_full_$d]
+    set full($d) [repeat $tap_net [center $sink] $target eco2_full_$d]
+  } else {
+    lassign [center $sink] sink_x sink_y
+    set tap [add_cell sg13g2_buf_1 eco2_full_tap_$d $sink_x $sink_y]
+    connect $tap A $tap_net
+    set full($d) [driven_by $tap X eco2_full_$d]
   }
 
   set request_n [pin_net $stop($d) D]
@@ -88,7 +96,7 @@ foreach d $devices {
   set hold_off [add_cell sg13g2_or2_1 eco2_hold_off_$d $stop_x $stop_y]
   set next_n [add_net eco2_request_n_$d]
   foreach iterm [$request_n getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
     connect [$iterm getInst] [[$iterm getMTerm] getName] $next_n
   }
   connect $hold_off A $request_n
@@ -103,9 +111,7 @@ foreach d $devices {
 set first [register "u_core_reset_apb.stage\\\[0\\\]"]
 set last [register "u_core_reset_apb.stage\\\[1\\\]"]
 set spine_reset [pin_net $first RESET_B]
-if {[pin_net $last RESET_B] ne $spine_reset} {
-  eco_error "the two stages of u_core_reset_apb have different clears"
-}
+set last_clear [pin_net $last RESET_B]
 set constant [pin_net $first D]
 set tie [[$constant getFirstOutput] getInst]
 if {![string match sg13g2_tiehi* [[$tie getMaster] getName]]} {
@@ -117,7 +123,8 @@ if {[pin_net $last D] ne [pin_net $first Q]} {
 connect $first D $spine_reset
 connect $first RESET_B $constant
 connect $last RESET_B $constant
-puts "eco2: [$first getName] samples [$spine_reset getName], clears of both stages on [$constant getName] from [$tie getName]"
+puts "eco2: [$first getName] samples [$spine_reset getName], its clear and that of [$last getName] (on\
+      [$last_clear getName] before) go to [$constant getName] from [$tie getName]"
 
 global_connect
 
