@@ -635,3 +635,87 @@ Weaknesses of the patched bench, as written:
   ``--seed 3``) put some in the request and the write decode, and every one
   of those was caught. The seed 2 draw caught 24 of 30 in all, under the bar,
   and its survivors lie in tile, matcher and register read logic.
+
+ECO 2: clock-stop hold-off and core reset
+-----------------------------------------
+
+Release 1.3 holds a device running while its own egress is full, and passes
+the core's reset state to the APB half through a plain synchronizer
+(Specification, ECO 2). ``eco2/tb.patch`` gives the patched bench that
+``signoff/xbr_top_eco2.toml`` runs on the patched RTL. It was written from the
+interface note and the fault reports alone, by an engineer other than the
+author of the RTL change. Three tests follow existing tests in two runs, each
+of which still runs its old tests first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New test
+     - What it checks
+   * - ``+test=latency,accept,ingress_latency,clkstop_hold``
+     - ``clkstop_hold``
+     - at ``EG_THRESHOLD`` 16 and 12, with ``ING_THRESHOLD`` 0, one device
+       loops one-flit messages through its own port; its link block holds one
+       message and returns a credit only once the running device has taken it,
+       and the device stops and restarts one cycle after ``clkstop``. With
+       every credit withheld and 40 messages queued the device must be
+       running; then 100 messages must arrive in order within 6,000 cycles
+   * - same run
+     - ``ingress_latency``
+     - cycles from a header that takes an ingress over ``ING_THRESHOLD`` 0 to
+       ``clkstop`` rising, printed as a ``latency:`` line
+   * - ``+test=reset_both,reset_write``
+     - ``reset_write``
+     - ``rst_n`` falls 0.3, 0.6 or 10 ns before each of ``pclk`` edges 0 to 7
+       of a write of 0x0C to ``EG_THRESHOLD`` and stays low for 35 ``clk``
+       cycles; the write must end within 8 ``pclk`` cycles, normally only up
+       to the fourth edge after the fall, and ``EG_THRESHOLD`` must read 8
+       afterwards and 40 cycles later
+
+The clock-stop judge gains one rule in each direction. Egress d counts as
+surely full when at least 32 flits are owed to output d, the output has sent
+nothing for 120 cycles and no link has been inside a message over those
+cycles, and ``clkstop[d]`` must then be low. A stop is judged due only while 8
+or fewer flits are owed to the device's own output, since otherwise its egress
+could be full. The core-reset sweep of ``reset_core`` now lets an access cut
+by the reset end normally up to the fourth ``pclk`` edge after the fall, as
+the interface note allows.
+
+The 6,000-cycle bound of ``clkstop_hold`` allows 60 cycles a message: one stop
+ended once one more message has reached the egress (twice the 14-cycle
+first-flit limit), 5 cycles to ``clkstop``, 2 of device lag and about 10 for
+the credit's round trip, rounded up. The RTL takes about 8.5 cycles a message.
+On release 1.2's RTL the run fails: 5 of 100 messages arrive at each threshold
+and the judge reports ``clkstop[1] high with its own egress full`` (run of the
+patched bench on release 1.2's copy, outside the repository, recorded in
+``runs/top/eco2.rst``).
+
+``eco2/model.patch`` gives the reference model the hold-off, with five new
+tests, one of which replays the release 1.2 rule and shows it stopping a
+device whose egress is full. ``eco2/murphi.patch`` adds it to the message
+model (``make eco2-model``), where the release rule deadlocks at a threshold
+equal to the egress depth.
+
+Two sign-off faults in ``signoff/xbr_top_eco2.toml`` show the tests fail on
+the release design: with the hold-off taken out of the patched copy the bench
+fails, and with release 1.2's routed top in place of the ECO 2 top the
+crossings check fails, since the core's reset then reaches
+``u_core_reset_apb`` through its asynchronous clear.
+
+Weaknesses of the patched bench, as written:
+
+* ``reset_write`` passes on release 1.2's RTL too. A zero-delay simulation
+  samples the asynchronous fall of the old ``core_up`` in every register at
+  once, so it cannot show the old fault; the crossings fault above does.
+* With one-flit messages the egress never holds more than 10 flits, so the
+  pass at threshold 12 behaves exactly like the one at 16, and no case takes
+  an egress above 12.
+* The 120-cycle idle bound of the judge was measured with a probe inside the
+  design, not derived from the interface, and under ordinary traffic the new
+  check rarely fires.
+* A normal end up to the fourth edge assumes that PREADY follows the
+  acknowledge by one edge, which the interface note does not state.
+* ``ingress_latency`` covers one case (``ING_THRESHOLD`` 0, one-flit
+  messages, an idle core) and does not fail on a figure other than 4.
+* The new tests were run with seed 1 only.
