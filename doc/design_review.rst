@@ -482,3 +482,96 @@ through without a fault. Each status names the release 1.2 run
      - The interface note says that such a clear may or may not take effect.
      - testbench: ``presetn`` in each cycle of a clearing write
      - done: ``seen_reset_apb`` drops ``presetn`` in each ``pclk`` cycle of a clearing write and accepts either outcome; the interface note states it
+
+Review of ECO 2 (release 1.3)
+-----------------------------
+
+ECO 2 adds the hold-off by a full egress and makes the core's reset state on
+``pclk`` a plain synchronizer, on the routed top of release 1.2
+(Specification, ECO 2). The plan of the change was read against release 1.2's
+RTL and the patched copy, the interface note, the unit notes, the stage
+script and the sign-off configuration, with faults sought at every
+``EG_THRESHOLD`` from 0 to 31, in every state of the APB bridge against a
+core reset at any phase of ``pclk``, at power-up, in test mode and in the
+layout change. The function held: no device is stopped for good, no write cut
+by a core reset takes effect after it, the slave cannot hang, and every access
+in flight ends within 8 ``pclk`` cycles. The faults were in what surrounds the
+change. Each status names the ECO 2 run of ``runs/top/eco2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ED-1
+     - Without a patched bench and model, the ECO top is judged by release
+       1.2's: no run fills a device's own egress, so a design without the
+       hold-off passes, and the core-reset sweep fails an access whose
+       acknowledge reaches the APB half before the synchronized reset, which
+       the interface now allows.
+     - high
+     - A patched bench with an own-port test at ``EG_THRESHOLD`` 16 and 12,
+       the judge's rules for a full egress, a reset sweep that allows a
+       normal end up to the fourth edge; the rule in the reference model; a
+       sign-off fault that takes the hold-off out.
+     - bench ``clkstop_hold``, ``reset_core``, ``reset_write``; sign-off
+       faults
+     - fixed: the patched bench passes on the ECO 2 RTL and the own-port run fails on release 1.2's (5 of 100 messages); the fault ``no_full_egress_hold_off`` fails the bench
+   * - ED-2
+     - The spine's reset falls a few ns after ``rst_n``, so a ``pclk`` edge
+       inside that delay samples it high, and the APB half can see the reset
+       at the fourth edge after ``rst_n`` falls, not the third.
+     - low
+     - The interface note gives the second to fourth edge.
+     - interface note, Resets
+     - fixed
+   * - ED-3
+     - After both resets together, an access in the first ``pclk`` cycle after
+       ``presetn`` rises can meet the core still in reset, as seen from the
+       APB half, and end with PSLVERR, while the note said it completes
+       normally (release 1.2 behaved the same).
+     - low
+     - The note says that such an access completes with PSLVERR while the
+       core is seen in reset, for up to 8 ``pclk`` cycles after ``rst_n``
+       rises.
+     - bench ``reset_both``, which already accepted both outcomes
+     - fixed
+   * - ED-4
+     - At the reset threshold of 8, egress 3 full with 9 flits and not above
+       threshold holds ``clkstop[3]`` low while egress 5 crosses, so the
+       5-cycle latency row, stated without condition, does not hold.
+     - low
+     - Both latency rows are conditioned on the device's own egress being
+       neither above its threshold nor full.
+     - interface note, Latency; bench ``latency``
+     - fixed
+   * - ED-5
+     - The message model cannot show the fault that ECO 2 mends: its egress
+       threshold is 0 at a depth of 1 and it has no full term.
+     - medium
+     - The model gains the hold-off by a full egress, a variant at a threshold
+       equal to the depth that must pass, and one without the hold-off that
+       must deadlock.
+     - ``make eco2-model``
+     - fixed: ``messages_threshold_at_depth`` passes (4,540,049 states) and ``messages_no_full_hold`` deadlocks; ``messages_no_hold`` now takes out both hold-offs, since the full term alone covers the threshold term at this size
+   * - ED-6
+     - The specification cited a crossings listing that no record held, and
+       said that the core's request synchronizer is held in reset until 2
+       ``clk`` edges after ``rst_n`` rises; the spine's reset clears it, 4 or
+       5 edges after.
+     - low
+     - The run record gives the listing, and the sentence is corrected.
+     - crossings check of the ECO 2 sign-off
+     - fixed: one crossing, ``u_spine_reset.stage[1]`` to ``u_core_reset_apb.stage[0]``, taken by the synchronizer entry
+   * - ED-7
+     - The ECO 2 configuration had no goals for cells added, moved and
+       removed and nets routed again.
+     - low
+     - Goals from the trial of the stage.
+     - sign-off goals
+     - fixed

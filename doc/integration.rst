@@ -37,6 +37,15 @@ insertion and skew differ from them by at most 0.001 ns, and the hold of
 +1.260 ns (Release notes, Release 1.2, Figures). The tile is unchanged.
 Firmware that reads 0x018 gets the register and no longer PSLVERR.
 
+Release 1.3 mends two faults of the spine by a second ECO on the routed top of
+release 1.2 (Release notes, Release 1.3): a device is held running while its
+own egress is full, whatever ``EG_THRESHOLD`` is, and the APB half sees the
+core's reset through a plain synchronizer on ``pclk``. Its top hand-off views
+are written from the ECO 2 top (``make eco2-handoff``, under
+``build/handoff_eco2``) and read back as before, and its abstract's pins equal
+release 1.1's. The figures below were not renewed for it; the release notes
+give its own.
+
 Outline and pins
 ----------------
 
@@ -540,6 +549,9 @@ Clock stop
 device d. It has 3.8 ns of output delay, and it is high while the core is in
 reset. The core's part of the emulator's clock-stop window is at most 5 cycles
 from an egress crossing its threshold to ``clkstop`` rising, and 3 by design.
+A device is never stopped while its own egress is above its threshold or
+full, since it must keep returning transmit credits, so the board must let a
+device whose ``clkstop`` is low run and take its link block's messages.
 
 APB and resets
 --------------

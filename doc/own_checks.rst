@@ -120,6 +120,9 @@ xbr_top_eco1``). ``make eco1-handoff`` writes the hand-off from the ECO top to
 ``build/handoff_eco1``, reads it back as the release's, and compares its
 abstract's pins with the release hand-off's (``flow/handoff/compare_pins.py``:
 names and order, direction, use and every shape).
+``make eco2-own-checks`` and ``make eco2-handoff`` do the same for the ECO 2
+top of release 1.3 (Specification, ECO 2), from ``build/signoff/xbr_top_eco2``
+into ``build/own_eco2`` and ``build/handoff_eco2``.
 
 Method
 ------

@@ -98,7 +98,7 @@ eco2-handoff:
 
 # PICTURE
 # A close-up of the added and changed cells (in red), from the list that the ECO stage writes.
-ECO2_IMAGE_WINDOW ?= 1570 1930 1860 2200
+ECO2_IMAGE_WINDOW ?= 1560 1910 1860 2130
 
 .PHONY: eco2-image
 

@@ -49,3 +49,20 @@ xbr_top_eco1,setup_slack_ns,0.116943
 xbr_top_eco1,synth_cells,8664
 xbr_top_eco1,timed_endpoints,8510
 xbr_top_eco1,wire_length_um,2.24563e+06
+xbr_top_eco2,bench_clkstop_latency_cycles,3
+xbr_top_eco2,bench_cycles,165026
+xbr_top_eco2,bench_first_flit_latency_cycles,11
+xbr_top_eco2,bench_min_port_throughput_pct,91.3
+xbr_top_eco2,cell_area_um2,218020
+xbr_top_eco2,core_area_um2,9.85549e+06
+xbr_top_eco2,die_area_um2,9.88712e+06
+xbr_top_eco2,excepted_endpoints,1226
+xbr_top_eco2,exceptions,20
+xbr_top_eco2,hold_slack_ns,0.108198
+xbr_top_eco2,max_delays_ns,28.51
+xbr_top_eco2,period_ns,8.51
+xbr_top_eco2,power_mw,236.022
+xbr_top_eco2,setup_slack_ns,0.088323
+xbr_top_eco2,synth_cells,8702
+xbr_top_eco2,timed_endpoints,8508
+xbr_top_eco2,wire_length_um,2.25096e+06
