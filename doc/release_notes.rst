@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 2, which mends two faults of the spine
+(Specification, ECO 2). Every figure in the 1.3 column comes from the session
+build of ``runs/signoff_1_3.rst``, and every 1.2 figure from the release 1.2
+run (``runs/signoff_1_2.rst``).
+
+* A device whose own egress waited for its transmit credits could be stopped
+  for good at an ``EG_THRESHOLD`` of 10 or more, because the egress stops
+  taking flits at 9 and so never crossed the threshold that held the device
+  running. The hold-off now also takes the egress's full flag, which does not
+  depend on any register. With one-flit messages to its own port and a link
+  block that holds one message, a device now delivers 100 of 100 messages at
+  thresholds 16 and 12, against 5 on release 1.2.
+* The APB half read the core's reset state from a synchronizer that the
+  spine's reset cleared asynchronously, so registers of the bridge could take
+  different values of it at one edge, leave the request open across the reset
+  and perform a cut write after it, or hang. That synchronizer is now a plain
+  two-flop synchronizer with no asynchronous clear, so the state changes on
+  ``pclk`` edges only. The APB half sees a core reset at the second to fourth
+  ``pclk`` edge after ``rst_n`` falls, and an access whose acknowledge arrives
+  first may now end normally (Interface of xbr_top, Resets).
+
+The interface note also corrects the access time of an access that closely
+follows another, the round-robin wait, how an egress counts its flits, the
+ingress term's latency, ``STATUS`` and which accesses complete normally
+across a core reset.
+
+How it is made
+~~~~~~~~~~~~~~
+
+As ECO 1: release 1.2 is frozen and ``make`` still rebuilds it. The RTL,
+testbench and model changes are patches in ``eco2/``, applied after
+``eco/`` to a copy in the build folder. ``flow/eco2/edit.tcl`` works on the
+routed release 1.2 top with every release cell locked. It adds 8 ``or2``
+gates and 12 repeaters for the full flags, rewires the two flops of
+``u_core_reset_apb`` (no cell added), and routes only the 39 touched nets.
+``signoff/xbr_top_eco2.toml`` signs the ECO 2 top off under the top's limits,
+with a ``[frozen]`` table against release 1.2's routed top, goals on cells
+added (at most 27), moved and removed (0) and nets routed again (at most 78),
+and two faults that show its tests fail on release 1.2's design. The ECO 1
+stage now uses the same procedures (``flow/eco/common.tcl``) and gives a
+byte-identical database.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline are those of release 1.1 and 1.2. A device
+whose egress is full keeps running while ``clkstop`` of other devices may
+rise, and firmware may see an access end normally, with its data, when it
+meets the start of a core reset after the core has acknowledged it.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (ECO 1 top)
+     - Release 1.3 (ECO 2 top)
+   * - top sign-off
+     - PASS, 31 checks
+     - PASS, 32 checks
+   * - top setup at slow / hold at fast
+     - +0.117 / +0.109 ns
+     - +0.088 / +0.108 ns
+   * - flat setup at slow / hold at fast
+     - +0.117 / +0.029 ns
+     - +0.088 / +0.029 ns
+   * - insertion at slow
+     - 4.613 to 4.875 ns
+     - 4.612 to 4.875 ns
+   * - skew at slow / fast
+     - 0.439 / 0.197 ns
+     - 0.440 / 0.199 ns
+   * - hold buffers, top
+     - 1.93%
+     - 1.92%
+   * - top cell area
+     - 217,801 um2
+     - 218,020 um2
+   * - power
+     - 236.02 mW
+     - 236.02 mW
+   * - scan flops shifted
+     - 17,994
+     - 17,994
+   * - coverage, lines / branches (top)
+     - 100% / 99.3%
+     - 100% / 98.9%
+   * - mutants caught, all / control (top)
+     - 27 / 19
+     - 27 / 19
+
+The setup loss of 0.029 ns comes from the new run of one full flag, routed
+one track beside a net of the worst path (``runs/top/eco2.rst``).
+
 Release 1.2
 -----------
 

@@ -9,6 +9,16 @@ matcher, clock-stop aggregation and the APB3 register block on its own clock.
 
 <img src="runs/top/routed.png" width="360" alt="Routed top level: four tiles around the spine, with the H-tree in red">
 
+Release 1.3 is release 1.2 with ECO 2, which mends two faults of the spine
+on the routed release 1.2 top: a device whose own egress waited for its
+credits could be stopped for good at an `EG_THRESHOLD` of 10 or more, and a
+core reset during an APB access could replay the cut write or hang the slave
+(specification, ECO 2; `runs/top/eco2.rst`). The RTL, testbench and model
+changes are patches in `eco2/`. Its ECO 2 top gives SIGNOFF PASS with 32
+checks, every own check passes on it, and its hand-off views are written and
+read back (`runs/signoff_1_3.rst`, which says which build and commit made
+each figure).
+
 Release 1.2 is commit 47fdb47: release 1.1 with ECO 1, a clock-stop history
 register (`CLKSTOP_SEEN` at 0x018) added by script to the routed release 1.1
 top, with the RTL, testbench and model change as patches in `eco/`
@@ -30,37 +40,37 @@ what changed.
 
 ## Targets and results
 
-Every figure below comes from the release 1.2 run (`runs/signoff_1_2.rst`):
+Every figure below comes from the release 1.3 record (`runs/signoff_1_3.rst`):
 the tile rows from the tile's sign-off, the top rows from the sign-off of the
-ECO top (`signoff/xbr_top_eco1.toml`, the patched RTL and testbench), and the
-flat rows from `make eco1-own-checks` on the netlists and parasitics of those
-two runs. The release top's figures, which equal release 1.1's, are in the run
-record.
+ECO 2 top (`signoff/xbr_top_eco2.toml`, the patched RTL and testbench), and the
+flat rows from `make eco2-own-checks` on the netlists and parasitics of those
+two runs. The figures of the release top and the ECO 1 top are in the release
+1.2 record.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | Throughput, uniform random 8-flit messages (bench, lowest port) | at least 85% | 91.3% | bench `workload`, both levels |
 | First flit, input register to output port register | at most 14 cycles | 11 | bench `latency` |
 | Egress threshold to clock stop | at most 5 cycles | 3 | bench `latency` |
-| Coverage, lines and branches | at least 90% | tile 100%, 99.4%; ECO top 100%, 99.3% | sign-off |
-| Mutants caught, all and control | 85%, 70% | tile 28 and 19 of 30 and 20; ECO top 27 and 19 | sign-off |
+| Coverage, lines and branches | at least 90% | tile 100%, 99.4%; ECO 2 top 100%, 98.9% | sign-off |
+| Mutants caught, all and control | 85%, 70% | tile 28 and 19 of 30 and 20; ECO 2 top 27 and 19 | sign-off |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | sign-off |
 | Tile setup at slow, hold at fast | slack at least 0 | +0.223 ns, +0.029 ns | tile sign-off |
-| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.117 ns, +0.109 ns | ECO top sign-off |
+| Top setup at slow, hold at fast (tile by its Liberty views) | slack at least 0 | +0.088 ns, +0.108 ns | ECO 2 top sign-off |
 | DRC, LVS, router violations, antennas | none | clean at both levels (tile as a signed-off block at the top) | sign-off |
-| ECO: release cells moved or removed, cells added, nets routed again | 0, at most 81, at most 248 | 0, 81, 157 | ECO top sign-off, frozen and goals |
-| ECO: ports, pins, pin order, outline against release 1.1 | unchanged | unchanged; abstract pins equal (1,239 pins) | frozen; `make eco1-handoff` |
+| ECO 2: release 1.2 cells moved or removed, cells added, nets routed again | 0, at most 27, at most 78 | 0, 20, 66 | ECO 2 top sign-off, frozen and goals |
+| ECO 2: ports, pins, pin order, outline against release 1.2 | unchanged | unchanged; abstract pins equal release 1.1's (1,239 pins) | frozen; `make eco2-handoff` |
 | Tile utilization | 52% | 52.7% routed (458,553 um2 of cells and four SRAMs) | tile sign-off |
 | Tile outline | at most 2,040,000 um2 | 1,449.6 x 1,406.16 um, 2,038,370 um2 | tile sign-off, goals |
 | Top outline | at most 9,900,000 um2 | 3,459.84 x 2,857.68 um, 9,887,116 um2 | top sign-off, goals |
-| Flat setup, func, slow | slack at least 0 | +0.117 ns | `make own-flat-timing` |
+| Flat setup, func, slow | slack at least 0 | +0.088 ns | `make own-flat-timing` |
 | Flat hold, func and shift, slow and fast | slack at least 0 | +0.029 ns (fast) | `make own-flat-timing` |
 | Slew, capacitance and fanout, flat, every corner and mode | within limits | 0 pins over | `make own-flat-timing` |
 | Link insertion window at fast, every link port passing | covers 2.193 to 2.550 ns | 1.844 to 2.575 ns (slow: 4.141 to 6.188 ns) | `make own-flat-timing` |
-| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.613 to 4.875 ns (new flops 4.765 ns) | `make own-clock-insertion` |
-| Skew across the flattened design, with derates | at most 0.8 ns | 0.439 ns slow, 0.197 ns fast | `make own-clock-insertion` |
+| Insertion, root pin to every flop and SRAM clock pin | 4.6 to 5.1 ns at slow | 4.612 to 4.875 ns | `make own-clock-insertion` |
+| Skew across the flattened design, with derates | at most 0.8 ns | 0.440 ns slow, 0.199 ns fast | `make own-clock-insertion` |
 | Tap arrival spread | at most 60 ps | 0.1 ps slow, 0.1 ps fast | `make own-tap-spread` |
-| Hold buffers, share of cell area | under 10% | tile 3.59%, top 1.93%, flat 3.41% | `make own-hold-buffers` |
+| Hold buffers, share of cell area | under 10% | tile 3.59%, top 1.92%, flat 3.41% | `make own-hold-buffers` |
 | Clock from the root pin to the tile pins drawn on Metal5 and TopMetal1, no other signal on TopMetal1 | every wire | pass, 16 nets | `make own-floorplan-targets` |
 | Other Metal5 wires from the drawn clock wires | at least 0.48 um | 0.540 um | `make own-floorplan-targets` |
 | Metal density, merged GDS | no window over a maximum | none over; 12 figures under a minimum, left to the chip's fill | `make own-density` |
@@ -113,12 +123,14 @@ copy of the SRAM LEF whose gate areas allow for the macro's own metal
 | `make eco1-src`, `make eco1-all` | the patched copy of RTL, testbench and model; the ECO top from the routed release top, and the patched RTL's netlist |
 | `make eco1-signoff`, `make eco1-own-checks`, `make eco1-handoff` | sign-off, own checks and hand-off views of the ECO top |
 | `make eco1-image` | the close-up picture of the ECO's cells |
-| `make signoff` | every level to GDS, the ECO top included, all three sign-off runs, the own checks and the hand-off views of both tops (about two and a half hours) |
+| `make eco2-src`, `make eco2-all`, `make eco2-model` | the same for ECO 2 on the ECO 1 top, and the message model with its hold-off |
+| `make eco2-signoff`, `make eco2-own-checks`, `make eco2-handoff`, `make eco2-image` | sign-off, own checks, hand-off views and close-up of the ECO 2 top |
+| `make signoff` | every level to GDS, both ECO tops included, all four sign-off runs, the own checks and the hand-off views of the three tops |
 
 `make test` runs the model tests, the four-state simulation, the own checks'
 and hand-off scripts' bad inputs, `signoff run --only
 lock,design,bench,coverage,mutants` on the top and on the tile, the patched
-copy's model tests and `signoff run --only lock,design,bench` of the ECO
+copy's model tests and `signoff run --only lock,design,bench` of each ECO
 configuration, the tile
 through global placement with its floorplan and scan check, `signoff run
 --early` on the placed tile, top synthesis and `signoff run --early` on the
@@ -128,14 +140,24 @@ Flow stages run again only when the content of their inputs changes
 (`scripts/stage.sh`), starting from the database of the stage before. The
 release top's last stage is a scripted ECO on the routed database
 (`flow/top/eco.tcl`), whose swap list is empty for this layout. ECO 1 is a
-stage of its own after it (`flow/eco1/edit.tcl`, `mk/eco.mk`).
+stage of its own after it (`flow/eco1/edit.tcl`, `mk/eco.mk`), and ECO 2 one
+after ECO 1 (`flow/eco2/edit.tcl`, `mk/eco2.mk`); both use
+`flow/eco/common.tcl`.
 
 ## Status
 
 RTL freeze was declared at commit 9fcad93, and `rtl/` has not changed since.
 The outlines were cut once after the freeze so that the tile routes at 52%
-(specification, RTL freeze). The one functional change since, ECO 1, is a
-patch in `eco/`.
+(specification, RTL freeze). The functional changes since, ECO 1 and ECO 2,
+are patches in `eco/` and `eco2/`.
+
+Closed in release 1.3: the clock-stop hold-off by a full egress, whatever
+`EG_THRESHOLD` is, and the core's reset state on `pclk` through a plain
+synchronizer, made on the routed release 1.2 top with no release cell moved
+or removed and its pins unchanged. The interface note now states the access
+time of back-to-back accesses, the round-robin wait, the egress count, the
+ingress term's latency, `STATUS` and the accesses that complete normally
+across a core reset.
 
 Closed in release 1.2: the clock-stop history register, made on the routed
 release top with no release cell moved or removed and its pins unchanged,
@@ -178,9 +200,10 @@ Listed, not closed:
 - the plan put `u_apb_regs` and `u_credit_aggregator` 2 mm apart; in this
   layout they are 172 um apart, so the ECO's signals between them have one
   repeater each at the source;
-- the earliest flop's insertion at slow is 0.013 ns above the 4.6 ns bound
-  on the ECO top (0.012 ns on the release top), since the trunk's allowance for extraction was set on the router's wiring
-  and not set again for the drawn trunk (`runs/top/clock_wiring.rst`);
+- the earliest flop's insertion at slow is 0.012 ns above the 4.6 ns bound
+  on the ECO 2 top and the release top (0.013 ns on the ECO 1 top), since the
+  trunk's allowance for extraction was set on the router's wiring and not set
+  again for the drawn trunk (`runs/top/clock_wiring.rst`);
 - the top's setup fell from +0.239 ns (run of ffd8093) to +0.118 ns with the
   drawn trunk: the worst path now runs inside the spine, from a register that
   drove three rebuffers in the ffd8093 layout and now drives its 14 loads
@@ -197,8 +220,22 @@ Listed, not closed:
 - two tile mutants and three top mutants survive, each argued in the
   testbench notes;
 - the loop over a routed wire's path shapes stands in three scripts
-  (`flow/eco1/edit.tcl`, `flow/top/htree_shapes.tcl`,
+  (`flow/eco/common.tcl`, `flow/top/htree_shapes.tcl`,
   `signoff/own/floorplan_targets.tcl`), and `duplicates` lists it;
+- ECO 2 costs 0.029 ns of setup on the worst path: the new run of device 3's
+  full flag lies one Metal3 track beside a net of that path
+  (`runs/top/eco2.rst`); the slack stays at +0.088 ns;
+- the full flags of devices 0 and 2 are tapped at the tile edge, 1.4 and
+  1.6 mm from their registers, since every buffer net nearer has 8 loads;
+- the ECO 2 bench's `reset_write` passes on release 1.2's RTL too, since a
+  zero-delay simulation cannot show the old reset fault; the sign-off fault
+  that puts release 1.2's top in place fails the crossings check instead.
+  With one-flit messages the own-port test never takes an egress above 10
+  flits, so its threshold-12 pass equals its threshold-16 pass; the new
+  judge rule's 120-cycle idle bound was measured with a probe inside the
+  design; the new tests ran with seed 1 only (Testbench, ECO 2);
+- the message model's hold-off by a full egress is in the patched copy
+  (`make eco2-model`), not in `make model`, which keeps release 1.1's model;
 - no metal fill is inserted, and no crosstalk analysis is run.
 
 The specification, interface, review table and run records are in `doc/` and
