@@ -221,7 +221,11 @@ Listed, not closed:
   testbench notes;
 - the loop over a routed wire's path shapes stands in three scripts
   (`flow/eco/common.tcl`, `flow/top/htree_shapes.tcl`,
-  `signoff/own/floorplan_targets.tcl`), and `duplicates` lists it;
+  `signoff/own/floorplan_targets.tcl`), and `duplicates` lists it; it also
+  lists `mk/eco2.mk` against `mk/eco.mk` and the opening of
+  `flow/eco2/edit.tcl` against that of `flow/eco1/edit.tcl`, since each ECO
+  keeps its own targets and stage beside the frozen ones of the release
+  before it;
 - ECO 2 costs 0.029 ns of setup on the worst path: the new run of device 3's
   full flag lies one Metal3 track beside a net of that path
   (`runs/top/eco2.rst`); the slack stays at +0.088 ns;
