@@ -64,8 +64,8 @@ Figures
      - Release 1.2 (ECO 1 top)
      - Release 1.3 (ECO 2 top)
    * - top sign-off
-     - PASS, 31 checks
-     - PASS, 32 checks
+     - PASS, 31 checks (32 with ``--release``)
+     - PASS, 32 checks (33 with ``--release``)
    * - top setup at slow / hold at fast
      - +0.117 / +0.109 ns
      - +0.088 / +0.108 ns

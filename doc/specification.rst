@@ -990,9 +990,11 @@ The change is kept in ``eco2/`` and applied after ``eco/``:
   patched copy and its equivalence reference.
 * ``flow/eco2/edit.tcl`` works on the routed release 1.2 top with the
   procedures that ``flow/eco/common.tcl`` holds for every ECO stage. For each
-  device it taps ``eg_stop`` by one buffer at the sink of that net nearest the
-  ``clkstop`` register and ORs it into the register's D net (which carries the
-  inverted request), with repeaters where the tap is far. It moves the first
+  device it taps ``eg_stop`` at the sink nearest the ``clkstop`` register on
+  a net of its buffer tree that drives fewer than 8 gates (antenna diodes not
+  counted), through one buffer or, where the tap is over 100 um away,
+  repeaters at most 600 um apart, and ORs it into the register's D net (which
+  carries the inverted request). It moves the first
   stage's D from its tie-high cell to the spine's reset net and both stages'
   clears to that tie-high net, so no cell is added for the synchronizer.
 * ``signoff/xbr_top_eco2.toml`` signs the top off under the top's limits with

@@ -29,6 +29,11 @@ releases 1.1 and 1.2 were. The steps, their commits and what each gave:
    * - ``signoff run signoff/xbr_top_eco2.toml --record``
      - 8073dd0
      - ``SIGNOFF PASS xbr_top_eco2: 32 passed; not applicable: rebuilt, record``
+   * - ``signoff run signoff/xbr_top_eco2.toml --release``, into a folder of
+       its own
+     - 1b29767
+     - ``SIGNOFF PASS xbr_top_eco2: 33 passed; not applicable: rebuilt``, its
+       record check within the figures that the run above wrote
    * - ``make eco2-own-checks``
      - 1b29767
      - every own check passes

@@ -15,7 +15,7 @@ credits could be stopped for good at an `EG_THRESHOLD` of 10 or more, and a
 core reset during an APB access could replay the cut write or hang the slave
 (specification, ECO 2; `runs/top/eco2.rst`). The RTL, testbench and model
 changes are patches in `eco2/`. Its ECO 2 top gives SIGNOFF PASS with 32
-checks, every own check passes on it, and its hand-off views are written and
+checks (33 with `--release`), every own check passes on it, and its hand-off views are written and
 read back (`runs/signoff_1_3.rst`, which says which build and commit made
 each figure).
 
