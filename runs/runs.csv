@@ -48,6 +48,6 @@ tile-route-9,xbr_tile,47fdb47,signoff,0.223,0.0,0.029,0,0,458553,"release 1.2 ru
 top-route-15,xbr_top,47fdb47,signoff,0.118,0.0,0.108,0,0,216619,"release 1.2 run: release top, final.odb byte for byte release 1.1's; SIGNOFF PASS, 30 checks (31 with --release)"
 top-eco1-2,xbr_top_eco1,47fdb47,signoff,0.117,0.0,0.109,0,0,217801,"release 1.2 run: ECO top, final.odb byte for byte trial top-eco1-1's; 81 cells added, 157 nets routed again, none moved; SIGNOFF PASS, 31 checks (32 with --release)"
 tile-route-10,xbr_tile,46d2aa1,signoff,0.223,0.0,0.029,0,0,458553,"session build for release 1.3: tile as in release 1.2; SIGNOFF PASS, 30 checks, record within release 1.2's figures"
-top-eco2-1,xbr_top_eco2,c62157b,edit,,,,,,,"ECO 2 trial 1: stopped at the eg_stop tap, antenna diodes counted as loads (net8649: 8 gates, 33 diodes)"
-top-eco2-2,xbr_top_eco2,c62157b,edit,,,,,,,"ECO 2 trial 2: stopped at u_core_reset_apb, its two stages cleared from two branches of the spine reset"
+top-eco2-1,xbr_top_eco2,ef771c0,edit,,,,,,,"ECO 2 trial 1, stage script uncommitted: stopped at the eg_stop tap, antenna diodes counted as loads (net8649: 8 gates, 33 diodes)"
+top-eco2-2,xbr_top_eco2,ef771c0,edit,,,,,,,"ECO 2 trial 2, stage script uncommitted: stopped at u_core_reset_apb, its two stages cleared from two branches of the spine reset"
 top-eco2-3,xbr_top_eco2,8073dd0,signoff,0.088,0.0,0.108,0,0,218020,"ECO 2 trial 3 on the release 1.2 top: 20 cells added, 39 nets touched, 66 routed again, none moved; SIGNOFF PASS, 32 checks (33 with --release at 1b29767); setup -0.029 ns from a new full-flag run beside a worst-path net"
