@@ -4,8 +4,9 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 with ECO 2, which mends two faults of the spine
-(Specification, ECO 2). Every figure in the 1.3 column comes from the session
+Release 1.3 is commit 1b29767: release 1.2 with ECO 2, which mends two
+faults of the spine (Specification, ECO 2). Later commits add only records
+and documents. Every figure in the 1.3 column comes from the session
 build of ``runs/signoff_1_3.rst``, and every 1.2 figure from the release 1.2
 run (``runs/signoff_1_2.rst``).
 

@@ -1,8 +1,8 @@
 Release 1.3 record
 ==================
 
-Release 1.3 was signed off on a build made in this session in one build
-folder, step by step, and not by one ``make signoff`` from a clean clone as
+Release 1.3 is commit 1b29767. It was signed off on a build made in one
+build folder, step by step, and not by one ``make signoff`` from a clean clone as
 releases 1.1 and 1.2 were. The steps, their commits and what each gave:
 
 .. list-table::

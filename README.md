@@ -9,15 +9,16 @@ matcher, clock-stop aggregation and the APB3 register block on its own clock.
 
 <img src="runs/top/routed.png" width="360" alt="Routed top level: four tiles around the spine, with the H-tree in red">
 
-Release 1.3 is release 1.2 with ECO 2, which mends two faults of the spine
-on the routed release 1.2 top: a device whose own egress waited for its
-credits could be stopped for good at an `EG_THRESHOLD` of 10 or more, and a
-core reset during an APB access could replay the cut write or hang the slave
-(specification, ECO 2; `runs/top/eco2.rst`). The RTL, testbench and model
-changes are patches in `eco2/`. Its ECO 2 top gives SIGNOFF PASS with 32
-checks (33 with `--release`), every own check passes on it, and its hand-off views are written and
-read back (`runs/signoff_1_3.rst`, which says which build and commit made
-each figure).
+Release 1.3 is commit 1b29767: release 1.2 with ECO 2, which mends two
+faults of the spine on the routed release 1.2 top. A device whose own egress
+waited for its credits could be stopped for good at an `EG_THRESHOLD` of 10
+or more, and a core reset during an APB access could replay the cut write or
+hang the slave (specification, ECO 2; `runs/top/eco2.rst`). The RTL,
+testbench and model changes are patches in `eco2/`. The ECO 2 top gives
+SIGNOFF PASS with 32 checks (33 with `--release`), every own check passes on
+it, and its hand-off views are written and read back. That was done on one
+build folder step by step, not by one `make signoff` from a clean clone
+(`runs/signoff_1_3.rst` says which commit made each figure).
 
 Release 1.2 is commit 47fdb47: release 1.1 with ECO 1, a clock-stop history
 register (`CLKSTOP_SEEN` at 0x018) added by script to the routed release 1.1
