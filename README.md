@@ -182,6 +182,10 @@ after.
 
 Listed, not closed:
 
+- release 1.3 was signed off step by step on one build folder; `make signoff`
+  with its three tops was not run end to end from a clean clone, and the
+  release top and the ECO 1 top were not signed off again on that build
+  (`runs/signoff_1_3.rst`);
 - the top's sign-off times the tiles through one tile view a corner, since
   `signoff run` takes one Liberty file for each corner of a macro, and that
   view reads up to 0.314 ns better than flat timing across the tile boundary
