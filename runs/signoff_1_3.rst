@@ -52,9 +52,37 @@ The build's databases, by MD5 sum::
     97a59104205877e9246232bc86d85880  build/tile/final.odb
 
 The sign-off of the release top and of the ECO 1 top was not run on this
-build. Their layouts come from release 1.2's unchanged scripts, and their
-records are those of the release 1.2 run; no MD5 sum of that run's databases
-was kept, so byte identity with it was not shown.
+build. No MD5 sum of the release 1.2 run's databases was kept, so byte
+identity with that run was not shown.
+
+Clean-clone run
+---------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` started at 12:56:30 UTC from a
+clean clone of 1b29767 with an empty build folder and the locked limits
+beside it, and was stopped at the landing, in the hand-off of the release top,
+before the own checks and hand-offs of the two ECO tops. What it finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - tile, release top, ECO 1 top and ECO 2 top to GDS
+     - every ``final.odb`` byte for byte the session build's (MD5 sums
+       above); the GDS files differ in their header dates only
+   * - tile sign-off
+     - ``SIGNOFF PASS xbr_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+   * - release top sign-off
+     - ``SIGNOFF PASS xbr_top: 30 passed; not applicable: frozen, rebuilt, faults, record``
+   * - ECO 1 top sign-off
+     - ``SIGNOFF PASS xbr_top_eco1: 31 passed; not applicable: rebuilt, faults, record``
+   * - ECO 2 top sign-off
+     - ``SIGNOFF PASS xbr_top_eco2: 32 passed; not applicable: rebuilt, record``
+   * - ``runs/signoff.csv`` after the four ``--record`` runs
+     - unchanged from the committed file
+   * - own checks of the release top
+     - every check passes, with the figures of release 1.2
 
 The ECO 2 sign-off
 ------------------
