@@ -52,6 +52,6 @@ top-eco2-1,xbr_top_eco2,ef771c0,edit,,,,,,,"ECO 2 trial 1, stage script uncommit
 top-eco2-2,xbr_top_eco2,ef771c0,edit,,,,,,,"ECO 2 trial 2, stage script uncommitted: stopped at u_core_reset_apb, its two stages cleared from two branches of the spine reset"
 top-eco2-3,xbr_top_eco2,8073dd0,signoff,0.088,0.0,0.108,0,0,218020,"ECO 2 trial 3 on the release 1.2 top: 20 cells added, 39 nets touched, 66 routed again, none moved; SIGNOFF PASS, 32 checks (33 with --release at 1b29767); setup -0.029 ns from a new full-flag run beside a worst-path net"
 tile-route-11,xbr_tile,1b29767,signoff,0.223,0.0,0.029,0,0,458553,"clean-clone make signoff of release 1.3 (stopped at the landing): final.odb as the session build's; SIGNOFF PASS, 29 checks"
-top-route-16,xbr_top,1b29767,signoff,0.118,0.0,0.108,0,0,216619,"same run: release top, final.odb as the session build's; SIGNOFF PASS, 30 checks; own checks pass"
+top-route-16,xbr_top,1b29767,signoff,0.118,0.0,0.108,0,0,216619,"same run: release top, final.odb as the session build's; SIGNOFF PASS, 30 checks; own checks and hand-off pass"
 top-eco1-3,xbr_top_eco1,1b29767,signoff,0.117,0.0,0.109,0,0,217801,"same run: ECO 1 top with the shared ECO procedures, final.odb as the session build's; SIGNOFF PASS, 31 checks"
 top-eco2-4,xbr_top_eco2,1b29767,signoff,0.088,0.0,0.108,0,0,218020,"same run: ECO 2 top, final.odb as the session build's; SIGNOFF PASS, 32 checks; own checks and hand-off not reached"

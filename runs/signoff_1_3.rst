@@ -60,8 +60,9 @@ Clean-clone run
 
 One ``make signoff SIGNOFF_FLAGS=--record`` started at 12:56:30 UTC from a
 clean clone of 1b29767 with an empty build folder and the locked limits
-beside it, and was stopped at the landing, in the hand-off of the release top,
-before the own checks and hand-offs of the two ECO tops. What it finished:
+beside it, and was stopped at the landing, in the own checks of the ECO 1
+top, before the own checks and hand-offs of the ECO 2 top. Its log holds no
+failing line up to there. What it finished:
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +84,9 @@ before the own checks and hand-offs of the two ECO tops. What it finished:
      - unchanged from the committed file
    * - own checks of the release top
      - every check passes, with the figures of release 1.2
+   * - hand-off of the release top
+     - written and read back at slow, typical and fast; no port of either
+       model reads better than flat timing by more than 0.005 ns
 
 The ECO 2 sign-off
 ------------------

@@ -20,7 +20,8 @@ it, and its hand-off views are written and read back. That was done on one
 build folder step by step (`runs/signoff_1_3.rst` says which commit made each
 figure). A `make signoff` from a clean clone of 1b29767 then rebuilt all four
 layouts byte for byte and gave SIGNOFF PASS for the tile, the release top and
-both ECO tops, before it was stopped in the release top's hand-off.
+both ECO tops, and passed the release top's own checks and hand-off, before
+it was stopped in the ECO 1 top's own checks.
 
 Release 1.2 is commit 47fdb47: release 1.1 with ECO 1, a clock-stop history
 register (`CLKSTOP_SEEN` at 0x018) added by script to the routed release 1.1
@@ -185,9 +186,9 @@ after.
 Listed, not closed:
 
 - release 1.3 was signed off step by step on one build folder; the
-  clean-clone `make signoff` of 1b29767 was stopped before the own checks and
-  hand-offs of the ECO tops, so it was not run end to end and its duration is
-  not known (`runs/signoff_1_3.rst`);
+  clean-clone `make signoff` of 1b29767 was stopped in the ECO 1 top's own
+  checks, so it was not run end to end and its duration is not known
+  (`runs/signoff_1_3.rst`);
 - the top's sign-off times the tiles through one tile view a corner, since
   `signoff run` takes one Liberty file for each corner of a macro, and that
   view reads up to 0.314 ns better than flat timing across the tile boundary
